@@ -1,0 +1,606 @@
+==============================
+Anvil-RAE block specification
+==============================
+
+Anvil-RAE is the ROI align engine of the instance-segmentation inference
+accelerator. The chip carries two engines, one per tensor cluster. For each
+batch of up to 256 region proposals the engine samples the feature map of the
+proposal's pyramid level on a regular grid, interpolates every sample point
+bilinearly from four pixels and averages the points of each bin into an INT8
+result. The pooled size is 7 x 7 or 14 x 14 bins, set per batch, and the
+feature channels are processed four at a time as channel groups.
+
+The block is one flat hard macro in ASAP7, signed off as the level
+``anvil_rae`` at 703 ps (1,422 MHz) at the SS corner (0.63 V, 100 C). Ports,
+registers and the result format are specified in the Anvil-RAE interface
+specification. The arithmetic of this document is reproduced bit for bit by
+the reference model ``model/rae_model.py``.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 18 12
+
+   * - unit (module)
+     - function
+     - memories
+     - cells (estimate)
+   * - ``box_sorter``
+     - accepts proposals, computes level and tile key, writes the box list,
+       builds the order table by counting sort
+     - 1 x 256x64 box list
+     - 6,000
+   * - ``work_scheduler``
+     - cuts boxes into blocks, sends one fill request per pass, hands items
+       to free lanes, tells the result unit which pass to send
+     -
+     - 4,000
+   * - ``fill_unit``
+     - takes the 128-bit fill stream and writes four banks per beat
+     -
+     - 1,500
+   * - ``bank_array``
+     - sixteen bank wrappers, bank address and write multiplexers
+     - 16 x 256x32
+     - 1,000
+   * - ``read_crossbar``
+     - retry slots, sixteen round-robin arbiters over the lanes, 16-to-8
+       return crossbar, 32 bits
+     -
+     - 6,500
+   * - ``roi_lane`` x ``LANES``
+     - sample grid, point generator, corner weights, multiply and
+       accumulate, bin close, bin pairing
+     -
+     - 6,500 each
+   * - ``result_unit``
+     - lane write arbitration, output buffer writes, record streamer
+     - 2 x 256x64
+     - 3,000
+   * - ``axi_regs``
+     - AXI4-Lite slave, configuration and status registers, counters,
+       interrupt
+     -
+     - 2,500
+   * - wrappers
+     - ``sram_256x32``, ``sram_256x64``, ``clock_gate``, ``reset_sync``,
+       ``skid_buffer``
+     -
+     -
+
+The total is about 80,000 cells before scan and clock-tree buffers, two
+thirds of it in the lanes. ``LANES`` is 8 as planned. It may be set from 7 to
+10 after the first synthesis, to come nearest 80,000 cells, because fewer than
+7 lanes miss the point-rate target (see Throughput). The lane array of the
+floorplan follows ``LANES``.
+
+Batch operation
+===============
+
+Software writes the configuration (pooled size, channel groups, map height
+and width of each level) and then START. The core copies the configuration
+when it takes the start, so register writes during a batch apply to the next
+one. The core then accepts proposals on the box port until a beat with
+``box_last`` or the 256th box, and stores them in the box list at their
+arrival index. It sorts them, cuts each box into blocks and processes every
+(block, channel group) as one pass: a fill request loads the pixels of the
+block into a window buffer, the lanes compute the block's bins for that
+group, and the result unit sends them. After the last result beat is
+accepted BUSY falls and DONE is set.
+
+Arithmetic
+==========
+
+All arithmetic is integer and unsigned unless stated. Box coordinates are
+12.4 image pixels (1/16 pixel). Feature-map coordinates carry 9 fraction bits
+(u.9, 1.0 = 512). The level ``lvl`` is 0 to 3 for P2 to P5, the stride is
+2^(2 + lvl), and ``P`` is the pooled size. ``H`` and ``W`` are the map height
+and width of the box's level in pixels.
+
+1. Size: ``w = x2 - x1`` and ``h = y2 - y1`` as signed 12.4 values. A value
+   below 16 (one pixel) is replaced by 16, so zero-width, zero-height and
+   inverted boxes take one pixel.
+
+2. Level: ``area = w * h`` in 1/256 pixel^2. The level is 0 if
+   ``area < 112^2 * 256``, 1 if ``area < 224^2 * 256``, 2 if
+   ``area < 448^2 * 256`` and 3 otherwise.
+
+3. Origin and size on the map: with ``s = 3 - lvl``, ``fx1 = x1 << s``,
+   ``fy1 = y1 << s``, ``fw = w << s`` and ``fh = h << s`` (u.9, exact).
+
+4. Bin size: ``bin_h = (fh * R) >> 16`` and ``bin_w = (fw * R) >> 16`` with
+   ``R = 9363`` for P = 7 and ``R = 4682`` for P = 14 (65536 / P rounded up).
+   A result of 0 is replaced by 1.
+
+5. Grid: ``grid_h = (bin_h + 511) >> 9``, limited to 1..4, and ``grid_w``
+   alike. The point count of a bin is ``count = grid_h * grid_w``.
+
+6. Sample step: ``sub_h = (bin_h * G) >> 16`` with ``G`` = 65536, 32768,
+   21846 or 16384 for a grid of 1, 2, 3 or 4, and ``sub_w`` alike.
+
+7. Sample point (ph, pw, sy, sx) with ph, pw in 0..P-1, sy in 0..grid_h-1 and
+   sx in 0..grid_w-1::
+
+      y = fy1 + ph * bin_h + sy * sub_h + (sub_h >> 1)
+      x = fx1 + pw * bin_w + sx * sub_w + (sub_w >> 1)
+
+   The values reach 21 bits, and the datapath carries at least 22.
+
+8. Off map: a point with ``y > H * 512`` or ``x > W * 512`` is zeroed. It adds
+   nothing, issues no reads and still counts in ``count``.
+
+9. Clamp: ``yi = y >> 9``, ``ly = y & 511``. If ``yi >= H - 1`` then
+   ``y0 = y1 = H - 1`` and ``ly = 0``, otherwise ``y0 = yi`` and
+   ``y1 = yi + 1``. The x axis gives ``x0``, ``x1`` and ``lx`` alike with W.
+
+10. Weights: ``hy = 512 - ly``, ``hx = 512 - lx``. The corners and their
+    weights, in request order, are:
+
+    ====== ========== ========
+    corner pixel      product
+    ====== ========== ========
+    c0     (y0, x0)   hy * hx
+    c1     (y0, x1)   hy * lx
+    c2     (y1, x0)   ly * hx
+    c3     (y1, x1)   ly * lx
+    ====== ========== ========
+
+    Each product is rounded to unsigned Q1.8, ``wq = (product + 512) >> 10``
+    (0 to 256, 9 bits).
+
+11. Accumulate: for each of the four channels, ``acc += f * wq`` with ``f``
+    the INT8 feature of the corner. The accumulator is signed 24 bits and
+    cannot overflow, because its magnitude stays below 2^21.
+
+12. Close: ``prod = acc * RC[count]`` (signed, units of 2^-24) with the Q1.16
+    reciprocal ``RC[n] = floor(65536 / n + 1/2)``, so ``RC[1] = 65536``. The
+    result is ``prod`` divided by 2^24, rounded half to even and saturated to
+    -128..127. With ``q = prod >>> 24`` and ``rem = prod mod 2^24``, q is
+    incremented when ``rem > 2^23``, or when ``rem = 2^23`` and q is odd.
+
+13. Channels: channel c (0..3) of group g is feature channel ``4g + c``.
+
+The sum of a bin is exact, so the order in which its points and corners are
+accumulated does not change the result.
+
+Sorting
+=======
+
+The key of a box is its level (2 bits), the tile row
+``min(fy1 >> 9, H - 1) >> 5`` (5 bits) and the tile column
+``min(fx1 >> 9, W - 1) >> 6`` (4 bits), concatenated in that order into 11
+bits. The order table lists the arrival indices by ascending key, boxes of
+equal key in arrival order. The sorter builds it by a two-pass LSD counting
+sort (low 6 bits, then high 5 bits). It recomputes the keys from the box list
+on each pass and keeps its count tables in flops.
+
+Blocks, passes and items
+========================
+
+Footprint
+---------
+
+A window buffer holds 32 rows by 64 columns (16 column quads) of one channel
+group. The footprint of a set of sample points is the pixel range their
+corners can touch. For the bin rows r0..r1-1 of a box, the rows run from
+``a = yf >> 9`` to ``b = (yl >> 9) + 1``, where yf is the y of (ph = r0,
+sy = 0) and yl the y of (ph = r1 - 1, sy = grid_h - 1). Both ends are clipped
+to the map, ``a' = min(a, H - 1)`` and ``b' = min(b, H - 1)``, and the block
+needs ``rows = b' - a' + 1``. Columns follow alike from the bin columns
+c0..c1-1 with pw and sx, giving ``ac'`` and ``bc'``. The window starts at
+column ``ac'`` rounded down to a multiple of 4 and needs
+``quads = (bc' >> 2) - (ac' >> 2) + 1``. A footprint fits when rows is at
+most 32 and quads at most 16. The window origin is ``(a', ac' & ~3)``.
+
+Clipping keeps every footprint inside the map and at least one pixel in size.
+A box wholly off the map gets a window at the map edge, whose points are all
+zeroed, and its fill is still sent. Every corner that a point of the block
+reads lies inside the window.
+
+Cutting a box into blocks
+-------------------------
+
+A block is a run of consecutive bins of one box in row-major order
+(bin ``b = ph * P + pw``). The scheduler walks the bin rows of the box from
+the top:
+
+- If the full width of the box (bin columns 0..P-1) fits 16 quads, the block
+  is the largest run of whole bin rows, from the current row, whose footprint
+  fits. It holds bins ``[r0 * P, r1 * P)``.
+- If the full width does not fit, or the current bin row alone does not fit
+  32 rows, the current bin row is cut into runs of bin columns, each the
+  largest from the current column that fits. Such a block holds bins
+  ``[r * P + c0, r * P + c1)``.
+- A bin whose own footprint does not fit is an oversize bin and forms a block
+  of its own.
+
+Since a bin row has the same footprint columns for every row, the first rule
+is decided once per box. Its row height can differ by one from row to row, so
+a box can mix blocks of whole rows with cut rows.
+
+Passes
+------
+
+A pass is one block and one channel group. Passes run in this order: boxes in
+sorted order, the blocks of a box in bin order, and for a block the groups 0
+to G - 1. Passes are numbered from 0 at the start of the batch. Pass k uses
+window buffer ``k mod 2`` and output buffer ``k mod 2``, and sends one fill
+request (level, first row, first column, rows, quads, group) with its window.
+
+An oversize bin is processed one sample point at a time. For each group, and
+for each point (sy, sx) of the bin in row-major order, it has a sub-window
+pass whose window is the footprint of that point alone (rows from ``yi`` to
+``yi + 1`` and columns from ``xi`` to ``xi + 1``, clipped as above), so 1 or 2
+rows and 1 or 2 quads. Lane 0 takes every item of an oversize bin and no
+other item from the first to the last point. It clears the accumulators on
+the first point and closes the bin after the last.
+
+Items
+-----
+
+The bins of a normal block are paired from its first bin: item i holds bins
+``first + 2i`` and ``first + 2i + 1``, and the last item of an odd count holds
+one bin. A lane computes the bins of an item in order and writes one 64-bit
+word at word address i of the pass's output buffer, the first bin in bits
+[31:0] and the second in bits [63:32] (zero when absent). A sub-window item
+carries one sample point and writes its word (address 0, upper half zero)
+only when it closes the bin.
+
+The scheduler hands the items of a pass out in order, each to a free lane by
+rotating priority. The items of pass k + 1 may be handed out before pass k
+completes, once the fill of pass k + 1 is complete and its output buffer is
+free. A window buffer is free again when every item of its pass has received
+its last corner word. An output buffer is free again when the result unit has
+sent the last beat from it.
+
+Results
+=======
+
+When every item of pass k has written its word, the result unit sends the
+pass from output buffer ``k mod 2``. Beat j carries bins ``first + 4j`` to
+``first + 4j + 3`` (buffer words 2j and 2j + 1), with ``res_bin`` set to
+``first + 4j`` and a keep bit for each slot that holds a bin of the block.
+A sub-window pass sends nothing unless it holds the last point of its bin,
+and then it sends one beat with the bin in slot 0. Results leave in pass
+order, and ``res_last`` marks the last beat of the batch. The beat format is
+given in the interface specification.
+
+The output buffers are single-port and 64 bits wide, so a beat takes two
+buffer reads and a pass streams at most one beat every two cycles, that is
+two bins a cycle.
+
+Lanes and read path
+===================
+
+A lane holds one item and a prefetched next item. It derives the box
+geometry of the item (level, origin, bin size, grid and step) in the module
+``roi_geometry``, which the scheduler shares, and then steps through the
+sample points of its bins. A point issues four corner requests, one a cycle,
+in the order c0 to c3, and pushes four weights into the lane's weight FIFO. A
+zeroed point issues no request. A point therefore takes at least four
+cycles. Each returning corner word (four INT8 channels) pops its weight, and
+the two are multiplied and added into four 24-bit accumulators. After the
+last point of a bin the accumulators pass to a separate close pipeline
+(multiply by ``RC[count]``, round half to even, saturate), and the lane
+starts the next bin while it runs. When both bins of an item are closed the
+lane writes their word to the result unit, which accepts one write per
+output buffer a cycle.
+
+Read path
+---------
+
+A lane request carries a bank (4 bits) and an address (8 bits). With no
+conflict the request reaches the lane's multiply register six edges later:
+
+==== ========================================= ================
+edge register                                  placed
+==== ========================================= ================
+0    lane request (bank, address)              lane
+1    arbiter grant and bank address            crossbar centre
+2    bank address and enable at the SRAM       beside the bank
+3    SRAM read (clock to output 218 ps)        bank
+4    return crossbar output                    crossbar centre
+5    lane corner word                          lane
+6    multiply register                         lane
+==== ========================================= ================
+
+Every bank has a round-robin arbiter over the lanes, whose pointer moves past
+the granted lane. A request that loses arbitration waits in a two-entry retry
+slot for its lane at the crossbar centre and is retried from there. A request
+granted at once bypasses the slot, so the latency above holds without
+conflict. A lane holds two credits and spends one per request. The centre
+returns a credit through a register when the request leaves the slot, so no
+path runs from a lane to the centre and back within one cycle. A lane's
+requests are granted in issue order, so its corner words return in order and
+each weight meets its own word.
+
+A fill write takes its four banks for its cycle, and the arbiters of those
+banks grant no lane in that cycle. The arbiter pointer and the 24-bit
+accumulate are the only single-cycle loops, and each is kept local: the
+arbiters and slots sit together at the crossbar centre, and each accumulator
+beside its adder.
+
+Banks and fill
+==============
+
+Sixteen banks of 256 x 32 bits hold the two window buffers. A pixel word
+holds the four channels of one group. The pixel at window row r (0..31) and
+column c (0..63) of window buffer bf is stored at::
+
+   bank    = 4 * ((r + (c >> 2)) & 3) + (c & 3)
+   address = 128 * bf + 16 * (r >> 2) + (c >> 2)
+
+The four corners of a point (two adjacent rows, two adjacent columns) always
+fall in four different banks. A fill beat carries the four pixels of one
+column quad of one row. Beat (r, q) of a request writes pixel i to bank
+``4 * ((r + q) & 3) + i`` at address ``128 * bf + 16 * (r >> 2) + q``, so a
+beat writes four different banks, and the next beat of the row moves to
+another quarter of the banks. The beats of a request arrive row by row, rows
+x quads of them. The fill unit writes one beat a cycle into a free buffer.
+Because the scheduler sends a request ahead, the fill port may hold
+``fill_ready`` low until the request's buffer is free.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 15 58
+
+   * - clock
+     - port
+     - period
+     - notes
+   * - ``core_clk``
+     - ``clk``
+     - 0.703 ns
+     - everything except the AXI4-Lite slave
+   * - ``axi_clk``
+     - ``aclk``
+     - 1.406 ns
+     - divided by 2 from the core clock outside the block, rising edges
+       aligned at the ports
+
+Setup uncertainty is 21 ps and hold uncertainty 8 ps on both clocks and
+between them. Paths between the two clocks are timed as synchronous, with
+one core period from a launching edge to the next capturing edge. Start and
+done cross between the domains as four-phase level request and
+acknowledge, idle on both sides after reset.
+
+Each domain has its own reset pin (``rst_n`` for the core, ``aresetn`` for
+the AXI4-Lite slave) and its own ``reset_sync`` with two outputs. The pin
+output is asserted asynchronously by the reset pin and released after two
+flops. It only gates the domain's ready and valid output pins, so no port
+accepts or offers a transfer from the moment the reset is asserted. The
+synchronous output is the pin output passed through two more scan flops, so
+it is asserted and released on clock edges. Every other flop of the domain
+resets synchronously from it, and the other domain samples it directly
+(the clocks are synchronous). Both clocks must therefore run during a reset.
+The minimum reset length is 8 aclk cycles (16 clk cycles) for either reset.
+The effect of each reset on the ports and registers is specified in the
+interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 33 55
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - 0.703 and 1.406 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - both 5.0 ns (200 MHz tester limit)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Every flop is a scan flop except the asynchronous-reset flops of the two
+``reset_sync`` pin outputs, because ASAP7 has no scan flop with an
+asynchronous reset. ``test_mode`` drives both reset outputs straight from the
+reset pins. Clock gates are ICG cells behind ``clock_gate``, with the test
+enable tied to ``scan_en``. Scan is inserted in layout as 16 chains of at
+most 1,100 flops: chain 15 holds the ``axi_clk`` domain and chains 0 to 14
+the core domain, so no chain crosses a clock. The scan outputs pass through
+an AND with ``scan_en`` and are constant in ``func``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_bank_array`` banks 0..15
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - two window buffers of 32 x 64 pixels x 4 channels
+   * - ``u_box_sorter.u_box_list``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - box list in arrival order
+   * - ``u_result_unit.out_buffer[0..1]``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - output buffers, one per pass in turn
+
+The macros are single-port without a write mask and read data is valid after
+the next edge. Each sits behind a wrapper (``sram_256x32``,
+``sram_256x64``). The output buffers take whole 64-bit words from the lanes
+and are never read and modified. The kit provides only a typical view of
+these macros, so their timing carries a 10% derate and every figure that
+rests on it is an estimate.
+
+Throughput
+==========
+
+A lane completes at most one point every four cycles, so ``LANES`` lanes peak
+at ``LANES / 4`` points a cycle. With n lanes each requesting every cycle,
+uniformly over 16 banks, ``16 (1 - (15/16)^n)`` banks are granted on
+average. Requests held in the retry slots add to the demand, and the plan's
+estimate for this loss is a factor of 0.93 (1.50 against 1.61 at eight
+lanes). During a fill cycle twelve banks are free, giving
+``12 (1 - (11/12)^n)`` grants. The table takes fill in 40% of the cycles.
+
+====== ====== ================ ================== ==================
+lanes  peak   after conflicts  with held requests with fill (40%)
+====== ====== ================ ================== ==================
+6      1.50   1.28             1.19               1.17
+7      1.75   1.45             1.35               1.32
+8      2.00   1.61             1.50               1.46
+9      2.25   1.76             1.64               1.59
+10     2.50   1.90             1.77               1.71
+====== ====== ================ ================== ==================
+
+The target is 1.2 points a cycle on the sustained workload, fill included,
+so at least 7 lanes are needed and 6 miss it. The sustained workload is a
+batch of 256 proposals drawn as a detector's are (log-uniform sizes from 32
+to 512 pixels, aspect ratios 1:2, 1:1 and 2:1, centres uniform) on a
+1024 x 1024 image, pooled 7. In the reference model it has 274 passes,
+111,573 points and 27,143 fill beats in one channel group, that is about
+80,000 cycles at 1.4 points a cycle with fill in about 34% of them
+(``model/gen_cases.py``, case ``workload``). The bench measures the rate as
+points per cycle from the first fill beat to the last result beat.
+
+Two limits lie outside the table. With 1 x 1 grids (small boxes at pooled
+14) every point closes a bin, so eight lanes close up to two bins a cycle.
+This equals the streaming limit of the output buffers, so above 8 lanes the
+result port, not the lanes, sets the rate for such boxes.
+Boxes whose points all read the same four pixels put every lane on the same
+four banks, so they run at about one point a cycle whatever the lane count.
+
+Floorplan and clocking
+======================
+
+Figures derived from cell counts are planned values. They are computed again
+from the first synthesis, and the outline is fixed at RTL freeze.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers, and
+the insertion delay is given to the integrator in the Liberty view. The
+register-to-pin budget is the clock period less the outside delay and the
+setup uncertainty of 21 ps:
+
+============== ======= ============== ==========
+interface      period  outside delay  budget
+============== ======= ============== ==========
+fill           703 ps  316 ps         366 ps
+box            703 ps  281 ps         401 ps
+results        703 ps  352 ps         330 ps
+AXI4-Lite      1406 ps 703 ps         682 ps
+============== ======= ============== ==========
+
+Every valid/ready port has a skid buffer, so its valid, ready and data pins
+connect to registers placed at the pins. Port registers must sit within
+30 ps of the mean clock arrival. Every input is driven by BUFx4_ASAP7_75t_L
+and every output drives 5 fF (20 um of wire and the neighbour's input
+buffer).
+
+Outline
+-------
+
+The macro area is 16 x 8.36 x 42 + 3 x 16.72 x 42 = 5,618 + 2,107 =
+7,725 um2. The standard cells take about 11,500 um2 after scan (planned).
+At the starting utilization of 56% over the core less the 30 x 30 um
+keep-out, the core needs (7,725 + 11,500) / 0.56 + 900 = 35,230 um2. The
+planned core is 200 x 176 um (35,200 um2, aspect ratio 1.14:1 against the
+limit of 1.3:1).
+
+Placement
+---------
+
+- Banks: one row of 16 along the north edge, as eight back-to-back pairs
+  whose pins face shared 4 um channels. The row is 16 x 8.36 + 8 x 4 = 166 um
+  wide from the west edge, inside the 170 um left by the keep-out, and 42 um
+  tall. The fill pins sit right above it.
+- Keep-out: 30 x 30 um in the north-east corner beside the bank row, free of
+  cells, wires, vias and straps of the block on every layer. The LEF view
+  leaves it free.
+- Crossbar, arbiters and retry slots: a strip under the middle of the bank
+  row. Its wires use M5 to M7 over the macros, whose obstructions reach only
+  M4.
+- Lanes: a 4 x 2 array in the middle band, each lane about 50 x 34 um
+  (6,500 cells at about 0.14 um2 per cell and 56% utilization, planned),
+  as near the crossbar centre as the outline allows. A different ``LANES``
+  changes the array.
+- Results: both output buffers at the south edge in the middle, with the
+  result unit between them and the ``res_`` pins.
+- Boxes and control: the box list at the west edge with the sorter,
+  scheduler and ``box_`` pins beside it, and the AXI4-Lite slave in the
+  north-west below the bank row with the ``s_axi_`` pins.
+- Macros are placed in R0, MX, MY or R180, so their M4 pins stay on
+  horizontal tracks.
+
+The vertical budget is 42 um of banks, about 12 um of crossbar strip, 68 um
+of lanes and 42 um of output buffers, 164 um of 176 um (planned).
+
+Pins
+----
+
+======== ======================================================== =====
+edge     interfaces                                               pins
+======== ======================================================== =====
+north    ``fill_``, ``fill_req_``                                 172
+south    ``res_``                                                 157
+west     ``box_``, ``s_axi_``, ``irq``, ``aclk``, ``aresetn``     182
+east     ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, scan      36
+======== ======================================================== =====
+
+The north pins spread over the 166 um of the bank row at about 1 um pitch,
+and the fill port registers sit in the pin channels of the bank row and
+directly under it, since the row and the keep-out take the whole north edge.
+The west edge carries 182 pins over 176 um.
+
+Power
+-----
+
+M1 and M2 carry the rails, M5 to M7 the straps, and M8 and M9 a mesh whose
+M9 straps are the supply pins. Signals use M1 to M7 only. The static drop
+limit is 3% per rail (18.9 mV at 0.63 V), measured from the block's supply
+pins, with each 256x32 macro at 1.5 mW and each 256x64 macro at 2.5 mW at
+full rate (31.5 mW for the 19 macros). The drop of the chip grid up to the
+pins adds to it and is counted at chip level.
+
+Cells
+-----
+
+LVT cells are used freely. SLVT cells are limited to 28% of the cells, the
+cluster's leakage share.
+
+Reference model and test cases
+==============================
+
+``model/rae_model.py`` implements the arithmetic, sorting, blocks, passes and
+result order of this document in plain Python and returns the result beats
+of a batch in order and its point count. ``model/gen_cases.py`` writes the
+bench cases into ``tests/cases/`` from fixed seeds, with the test feature
+data of the interface specification. Running it again rewrites the same
+files.
+
+=========== ===== ====== ====== ====== ======= ===========================
+case        boxes groups passes beats  points  purpose
+=========== ===== ====== ====== ====== ======= ===========================
+smoke       2     1      2      26     833     first bring-up
+workload    256   1      274    3328   111573  sustained point rate
+hot_bank    32    4      128    1664   6272    all lanes on four banks
+oversize    2     1      217    70     980     oversize bins, column cuts
+degenerate  12    2      30     314    5684    zero and inverted sizes
+sparse      2     4      8      104    1568    small boxes far apart
+pooled14    16    2      32     1568   6272    1 x 1 grids at pooled 14
+offmap      8     2      22     208    8232    boxes off and over the map
+straddle    2     4      16     104    4704    boxes cut into row blocks
+mixed7      10    2      20     260    6076    odd map sizes, pooled 7
+mixed14     4     2      8      392    4312    odd map sizes, pooled 14
+=========== ===== ====== ====== ====== ======= ===========================
+
+The ``oversize`` case sets the P2 map to 512 x 512 (a 2048-pixel image) and
+the P5 map to 128 x 128 (a 4096-pixel image) in one batch. Its box
+(0, 0, 6, 2047) gives 49 oversize bins of 4 points each, and its box
+(0, 0, 4095, 4095) is cut into column runs.
