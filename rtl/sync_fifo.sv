@@ -1,0 +1,74 @@
+module sync_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] pop_data,
+  output logic             empty,
+  output logic             full
+);
+
+  localparam int INDEX_WIDTH = (DEPTH > 1) ? index_width(DEPTH) : 1;
+
+  logic [WIDTH-1:0]       entry [DEPTH];
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic [INDEX_WIDTH-1:0] read_index;
+  logic [INDEX_WIDTH:0]   count;
+
+  assign empty = (count == '0);
+  assign full = (count == (INDEX_WIDTH + 1)'(DEPTH));
+  assign pop_data = entry[read_index];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= next_index(write_index);
+      end
+      if (pop) begin
+        read_index <= next_index(read_index);
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && full && !pop));
+      assert (!(pop && empty));
+    end
+  end
+
+  function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
+    if (index == INDEX_WIDTH'(DEPTH - 1)) begin
+      next_index = '0;
+    end else begin
+      next_index = index + 1'b1;
+    end
+  endfunction
+
+  function automatic int index_width(input int depth);
+    index_width = 0;
+    while ((1 << index_width) < depth) begin
+      index_width++;
+    end
+  endfunction
+
+endmodule
