@@ -580,9 +580,9 @@ Reference model and test cases
 ``model/rae_model.py`` implements the arithmetic, sorting, blocks, passes and
 result order of this document in plain Python and returns the result beats
 of a batch in order and its point count. ``model/gen_cases.py`` writes the
-bench cases into ``tests/cases/`` from fixed seeds, with the test feature
-data of the interface specification. Running it again rewrites the same
-files.
+bench cases into ``tests/cases/`` from fixed seeds, in the file format and
+with the test feature data of the interface specification. Running it again
+rewrites the same files.
 
 =========== ===== ====== ====== ====== ======= ===========================
 case        boxes groups passes beats  points  purpose
