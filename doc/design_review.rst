@@ -1,0 +1,196 @@
+=======================
+Anvil-RAE design review
+=======================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Later changes
+to the architecture were reviewed in the same way. Every finding below was
+shown with a failing case, and the plan was changed where the table says so.
+Rows R1 to R10 come from the review of the plan, rows C1 to C3 are the
+architecture changes made after it, and rows S1 to S4 come from the review
+of those changes.
+
+The last column names the bench run that covers the row (by its ``test``
+plusarg, running the cases of ``tests/cases/``) or the flow run. A run marked
+planned does not exist yet. The results of these runs are recorded with the
+runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R1
+     - A lane that loses arbitration at edge 1 must hold its request before
+       edge 2. For the farthest lane that loop crosses 200 to 300 um of wire
+       and an 8-way round robin, about 626 of 703 ps at SS. Waiting for a
+       registered grant instead lets the next corner overtake the held one,
+       and a fixed weight delay then pairs weights with the wrong corner
+       words.
+     - high
+     - Two-entry retry slot per lane at the crossbar centre, bypassed on an
+       immediate grant. Credits return through a register. Each lane keeps
+       a weight FIFO that pops when its corner word arrives.
+     - ``test=hot_bank`` against the model. Placed timing of the
+       lane-to-centre paths (planned).
+   * - R2
+     - With bank = 4 (r mod 4) + (c mod 4), the fill of one 64-column row
+       writes banks 4k to 4k + 3 for 16 beats in a row. Points that need
+       that quarter wait 8 to 14 cycles and the rate falls to about 1.2 or
+       below.
+     - high
+     - Skewed mapping bank = 4 ((r + c div 4) mod 4) + (c mod 4). Corners
+       and fill beats still fall in four different banks, and each beat of a
+       row moves to another quarter.
+     - Unit bench ``fill_bank_tb`` (mapping, corners in four banks, unique
+       addresses). ``test=workload`` point rate.
+   * - R3
+     - A reset of one domain alone fakes a start. An AXI reset in mid-batch
+       clears the start toggle while the core copy stays 1, so the core sees
+       a second start with reset configuration. A core reset alone after a
+       start starts a batch that nobody asked for.
+     - high
+     - Start and done cross as level request and acknowledge, idle on both
+       sides after reset. Each domain sees the other's synchronized reset,
+       which cancels a start in flight.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``: each
+       reset in each cycle of a start and a done transfer, and an access in
+       the first cycle after it.
+   * - R4
+     - ``rst_n`` falls 200 ps after edge k with ``box_valid`` and
+       ``box_ready`` high. The proposal unit retires box 37 at edge k + 1
+       while the skid register, already in reset, drops it. A fill burst cut
+       at beat 200 of 512 runs on into the next window.
+     - high
+     - Ready and valid pins gated by the asynchronously asserted reset. The
+       DMA channel, proposal unit and mask head share ``rst_n``, which the
+       integration notes state.
+     - ``test=reset_core``, ``test=reset_both``: a reset in mid-transfer on
+       every port, no transfer taken during it, the next batch exact.
+   * - R5
+     - Box (0, 0, 6, 2047) on a 2048-pixel image is P2 (area 12,282) and
+       511.75 map rows tall. Its bins are 73 rows and their samples span
+       about 56 rows against a window of 32. Box (0, 0, 4095, 4095) at P5 on
+       a 128-pixel map has a bin row 128 columns wide. Neither has a window.
+     - high
+     - A bin row too wide for a window is cut into column runs. A bin that
+       does not fit alone is processed one sample point per sub-window pass
+       on lane 0, which keeps its accumulators until the last point.
+     - ``test=oversize``.
+   * - R6
+     - (1024.0, 300.0, 1024.0, 340.0) has width 0, a 2 x 0 grid and no
+       reciprocal for a count of 0. (300, 200, 250, 260) wraps to about
+       4046 pixels wide and lands at P5.
+     - medium
+     - Width and height taken as at least one pixel before level, grid and
+       count.
+     - ``test=degenerate`` (cases ``degenerate`` and ``offmap``),
+       ``test=mixed``.
+   * - R7
+     - (0, 0, 32, 32) and (200, 88, 232, 120) at P2 pack into one window of
+       31 rows x 15 quads, 465 fill beats for 392 points, so all 64 passes
+       run at 0.84 points a cycle.
+     - high
+     - First a fill limit on packing, then no packing at all (C1). Each box
+       now has its own windows, and the pair needs 216 fill beats for 1,568
+       points over 4 groups (reference model, case ``sparse``).
+     - ``test=sparse`` (cycles per pass), ``test=workload``.
+   * - R8
+     - Pooled 14 with a 48-pixel P2 box gives 1 x 1 grids, so eight lanes
+       close two bins a cycle. A read-modify-write of the output buffers
+       takes them at 0.5 a cycle and holds the lanes to 0.5 points a cycle.
+     - medium
+     - Whole 64-bit words written with no read, first through a combining
+       buffer and then by lanes that compute both bins of a pair (C2).
+     - ``test=pooled14``: point rate and every record.
+   * - R9
+     - The lane table was miscomputed. The plan's own model gives 1.31
+       points a cycle at 7 lanes and about 1.15 at 6, not 1.4 and 1.25, and
+       the rule "nearest 80,000 cells" could pick 6 lanes, or 9 outside a
+       4 x 2 array.
+     - medium
+     - Table recomputed in the specification (1.32 at 7 lanes, 1.17 at 6).
+       ``LANES`` from 7 to 10, nearest 80,000 cells, and the lane array
+       follows ``LANES``.
+     - Cell count per lane from the first synthesis (planned).
+       ``test=workload`` at the chosen ``LANES``.
+   * - R10
+     - Counted from the clock pin, 270 ps of clock latency plus clock to
+       output and the pin load give 362 ps against the 330 ps result budget,
+       and the north-edge registers sit 20 to 46 um from their pins.
+     - medium
+     - Not a fault as stated. Port delays count from the mean clock arrival
+       at the registers, and the insertion delay is published in the Liberty
+       view. Port registers stay within 30 ps of the mean and at their pins,
+       the fill registers in the channels of the bank row.
+     - Sign-off port budgets and port-register skew at both corners
+       (planned). Floorplan check of port-register distance (planned).
+   * - C1
+     - Packing several boxes of one key into a window ties the footprint,
+       the bin pairs and the result order of a pass to the mix of boxes in
+       it, and R7 showed that packed windows can be fill-bound.
+     - change
+     - No packing. Each box is cut into its own blocks of whole bin rows or
+       column runs, and each (block, group) is one pass with its own fill
+       request.
+     - ``test=straddle``, ``test=sparse``, ``test=workload``.
+   * - C2
+     - The combining buffer of the plan waits for bins 2k and 2k + 1 from
+       different lanes and writes a last odd bin with a zero partner, and
+       its 16 entries had to cover every unpaired bin in flight.
+     - change
+     - Each item holds two bins of one block and its lane writes their word
+       itself, so the combining buffer is gone. ``res_keep`` marks the
+       slots of a beat that hold bins, because a block can start at any bin
+       and end on an odd count.
+     - ``test=pooled14``, ``test=straddle``, ``test=mixed``.
+   * - C3
+     - See S3.
+     - change
+     - ``reset_sync`` gives an asynchronous pin output, used only to gate
+       ready and valid pins, and a synchronous output for every other flop
+       and for the other domain. Minimum reset 8 ``aclk`` cycles.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``.
+       Four-state simulation after reset (``xcheck_tb``).
+   * - S1
+     - A box 78 wide and 156 high at P2, pooled 7, 4 groups, is cut into
+       blocks of bins 0 to 34 and 35 to 48. Pairs counted from bin 0 of the
+       box put bins 34 and 35 in one item across two windows.
+     - high
+     - Pairs are formed from the first bin of each block, and each pass is
+       sent on its own, with ``res_keep`` for a partial last beat.
+     - ``test=straddle``.
+   * - S2
+     - A START accepted over AXI4-Lite and handed to the core when ``rst_n``
+       falls is never acknowledged, so its write response never comes and
+       the bus hangs.
+     - high
+     - The AXI4-Lite readies are held low during either reset, and a START
+       cancelled by a core reset gets SLVERR.
+     - ``test=reset_core`` (core reset in each cycle of a start transfer,
+       an access across the reset).
+   * - S3
+     - Each reset reached the other running domain, and the flops of its
+       own, with an asynchronous assertion. A request and its acknowledge
+       could then clear in different cycles, or a flop go metastable, while
+       the other domain kept running.
+     - high
+     - Every flop resets from the synchronous copy of its domain's reset,
+       and the other domain samples only that copy (C3).
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``, each
+       reset in each cycle of a transfer between the clocks. Clock-domain
+       crossing check at sign-off (planned).
+   * - S4
+     - (1200, 1200, 1260, 1260) on a 1024-pixel image lies wholly off its
+       256-pixel P2 map. Clipped to the map, its footprint has no rows, so
+       the fill request asks for no beats and the pass waits for a fill that
+       never ends.
+     - high
+     - Windows are clamped to the map edge, so every fill has at least one
+       row and one quad. Every point of such a box is zeroed and its bins
+       are 0.
+     - ``test=degenerate`` (case ``offmap``).
