@@ -1,0 +1,112 @@
+DESIGN := anvil_rae
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+export RESULTS_DIR := $(BUILD)/results
+export REPORTS_DIR := $(BUILD)/reports
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TMPDIR := /tmp
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+
+# $(call run_stage,STAGE,INPUT)
+run_stage = mkdir -p $(LOGS) $(REPORTS_DIR) && STAGE_INPUT=$(2) $(call layout_stage,$(1))
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk
+
+# stage inputs, hashed by content
+INPUTS_synth := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+INPUTS_floorplan := $(RESULTS_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+INPUTS_pdn := $(RESULTS_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+INPUTS_place := $(RESULTS_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+INPUTS_cts := $(RESULTS_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON)
+INPUTS_route := $(RESULTS_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON)
+INPUTS_eco := $(RESULTS_DIR)/6_route.odb flow/eco.tcl $(FLOW_COMMON)
+INPUTS_finish := $(RESULTS_DIR)/7_eco.odb flow/finish.tcl $(FLOW_COMMON)
+INPUTS_gds := $(RESULTS_DIR)/8_final.def flow/merge_gds.py
+
+.PHONY: all synth floorplan pdn place cts route eco finish gds check check-bad early clean FORCE
+all: gds
+
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+pdn: $(RESULTS_DIR)/3_pdn.odb
+place: $(RESULTS_DIR)/4_place.odb
+cts: $(RESULTS_DIR)/5_cts.odb
+route: $(RESULTS_DIR)/6_route.odb
+eco: $(RESULTS_DIR)/7_eco.odb
+finish: $(RESULTS_DIR)/8_final.odb
+gds: $(RESULTS_DIR)/$(DESIGN).gds
+
+# A stamp holds the hash of its stage's inputs and is rewritten only when that
+# hash changes, so a stage runs again when the content of an input changed and
+# not when a file was merely touched.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.sum: $(RESULTS_DIR)/1_synth.v
+$(STAMPS)/pdn.sum: $(RESULTS_DIR)/2_floorplan.odb
+$(STAMPS)/place.sum: $(RESULTS_DIR)/3_pdn.odb
+$(STAMPS)/cts.sum: $(RESULTS_DIR)/4_place.odb
+$(STAMPS)/route.sum: $(RESULTS_DIR)/5_cts.odb
+$(STAMPS)/eco.sum: $(RESULTS_DIR)/6_route.odb
+$(STAMPS)/finish.sum: $(RESULTS_DIR)/7_eco.odb
+$(STAMPS)/gds.sum: $(RESULTS_DIR)/8_final.odb
+
+$(RESULTS_DIR)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS) $(RESULTS_DIR)/synth
+	$(call synthesize,$(RESULTS_DIR)/synth,constraints/func.sdc,$(RTL_FILES)) 2>&1 | tee $(LOGS)/synth.log
+	cp $(RESULTS_DIR)/synth/$(DESIGN).v $@
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_stage,floorplan,$(RESULTS_DIR)/1_synth.v)
+
+$(RESULTS_DIR)/3_pdn.odb: $(STAMPS)/pdn.sum
+	$(call run_stage,pdn,$(RESULTS_DIR)/2_floorplan.odb)
+
+$(RESULTS_DIR)/4_place.odb: $(STAMPS)/place.sum
+	$(call run_stage,place,$(RESULTS_DIR)/3_pdn.odb)
+
+$(RESULTS_DIR)/5_cts.odb: $(STAMPS)/cts.sum
+	$(call run_stage,cts,$(RESULTS_DIR)/4_place.odb)
+
+$(RESULTS_DIR)/6_route.odb: $(STAMPS)/route.sum
+	$(call run_stage,route,$(RESULTS_DIR)/5_cts.odb)
+
+$(RESULTS_DIR)/7_eco.odb: $(STAMPS)/eco.sum
+	$(call run_stage,eco,$(RESULTS_DIR)/6_route.odb)
+
+$(RESULTS_DIR)/8_final.odb: $(STAMPS)/finish.sum
+	$(call run_stage,finish,$(RESULTS_DIR)/7_eco.odb)
+
+$(RESULTS_DIR)/8_final.def: $(RESULTS_DIR)/8_final.odb
+
+$(RESULTS_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sum
+	klayout -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) \
+	  -rd def=$(RESULTS_DIR)/8_final.def -rd out=$@ 2>&1 | tee $(LOGS)/gds.log
+
+# floorplan and scan targets on the placed design
+check: $(RESULTS_DIR)/4_place.odb
+	CHECK_DESIGN=$< $(call layout_script,scripts/check_floorplan.tcl,$(LOGS)/check.log)
+
+# the same check on a known bad floorplan, which it must reject
+check-bad:
+	@mkdir -p $(LOGS)
+	@if CHECK_DESIGN=tests/cases/bad_floorplan.def $(call layout_script,scripts/check_floorplan.tcl,$(LOGS)/check_bad.log); then \
+	  echo "check-bad: the check passed a bad floorplan"; exit 1; \
+	else echo "check-bad: rejected as expected"; fi
+
+# constraints and taps before routing
+early: $(RESULTS_DIR)/4_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/4_place.def
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,43 @@
+# floorplan
+set core_utilization 0.56
+set max_aspect_ratio 1.3
+set keepout_size 30.0
+set core_margin 2.16
+set bank_channel 4.0
+set macro_halo 2.0
+set output_buffer_gap 24.0
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Core width and height in microns, fixed once the outline is frozen. While it
+# is empty the floorplan derives the outline from the netlist.
+set core_outline {}
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set sram_grid_halo 1.0
+set sram_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
+set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+
+# placement
+set place_density 0.66
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_core_chains 15
+set scan_axi_chain 15
+set scan_band_height 10.8
+set scan_output_gate AND2x2_ASAP7_75t_L
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set hold_margin 5
+set setup_margin 0
