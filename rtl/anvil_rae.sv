@@ -508,6 +508,7 @@ module anvil_rae #(
     roi_lane #(.LANE_INDEX(lane)) u_lane (
       .clk              (clk),
       .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
       .item_valid       (item_valid[lane]),
       .item_ready       (item_ready[lane]),
       .item_box         (item_box),
