@@ -1,0 +1,226 @@
+module lane_close (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        close_start,
+  input  logic        close_zero,
+  input  logic [7:0]  close_info,
+  input  logic [95:0] accumulator,
+  output logic        close_busy,
+
+  input  logic        alloc,
+  input  logic [6:0]  alloc_word,
+  input  logic        alloc_out,
+  input  logic        alloc_pair,
+  input  logic        alloc_silent,
+  output logic        entry_free,
+  output logic [1:0]  entry_index,
+
+  input  logic        silent_done,
+  input  logic [1:0]  silent_entry,
+
+  output logic        wr_valid,
+  input  logic        wr_ready,
+  output logic        wr_out,
+  output logic [6:0]  wr_word,
+  output logic [63:0] wr_data,
+  output logic        item_done,
+  output logic        item_done_out,
+  output logic        busy
+);
+
+  // channels 1 to 3 wait while channel 0 enters the multiplier
+  logic [71:0] held;
+  logic [1:0]  held_count;
+  logic [7:0]  held_info;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_count <= 2'd0;
+    end else if (close_start) begin
+      held_count <= 2'd3;
+    end else if (held_count != 2'd0) begin
+      held_count <= held_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_start) begin
+      held <= close_zero ? 72'd0 : accumulator[95:24];
+      held_info <= close_info;
+    end else begin
+      held <= {24'd0, held[71:24]};
+    end
+  end
+
+  // scale by the reciprocal of the point count, in three slices
+  logic [23:0] operand;
+  logic [7:0]  operand_info;
+  logic [1:0]  operand_channel;
+  logic [16:0] reciprocal;
+
+  assign operand = close_start ? (close_zero ? 24'd0 : accumulator[23:0]) : held[23:0];
+  assign operand_info = close_start ? close_info : held_info;
+  assign operand_channel = close_start ? 2'd0 : 2'd3 - held_count + 2'd1;
+  assign reciprocal = reciprocal_of(operand_info[3:2], operand_info[1:0]);
+
+  logic               scale_valid;
+  logic signed [30:0] slice_low;
+  logic signed [30:0] slice_mid;
+  logic signed [29:0] slice_high;
+  logic [1:0]         scale_entry;
+  logic [2:0]         scale_byte;
+  logic               scale_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_valid <= 1'b0;
+    end else begin
+      scale_valid <= close_start || (held_count != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_low <= 31'($signed(operand) * $signed({1'b0, reciprocal[5:0]}));
+    slice_mid <= 31'($signed(operand) * $signed({1'b0, reciprocal[11:6]}));
+    slice_high <= 30'($signed(operand) * $signed({1'b0, reciprocal[16:12]}));
+    scale_entry <= operand_info[7:6];
+    scale_byte <= {operand_info[5], operand_channel};
+    scale_complete <= operand_info[4] && operand_channel == 2'd3;
+  end
+
+  logic               product_valid;
+  logic signed [41:0] product;
+  logic [1:0]         product_entry;
+  logic [2:0]         product_byte;
+  logic               product_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= scale_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= 42'(slice_low) + (42'(slice_mid) <<< 6) + (42'(slice_high) <<< 12);
+    product_entry <= scale_entry;
+    product_byte <= scale_byte;
+    product_complete <= scale_complete;
+  end
+
+  // round half to even, saturate to int8
+  logic signed [17:0] quotient;
+  logic [23:0]        remainder;
+  logic               round_up;
+  logic signed [17:0] rounded;
+  logic [7:0]         result;
+
+  assign quotient = product[41:24];
+  assign remainder = product[23:0];
+  assign round_up = remainder[23] && ((remainder[22:0] != 23'd0) || quotient[0]);
+  assign rounded = quotient + 18'(round_up);
+  assign result = (rounded > 18'sd127) ? 8'h7f : (rounded < -18'sd128) ? 8'h80 : rounded[7:0];
+
+  assign close_busy = (held_count != 2'd0) || scale_valid || product_valid;
+
+  // result words, one entry per item in issue order
+  logic [63:0] entry_data [3];
+  logic [6:0]  entry_word [3];
+  logic        entry_out [3];
+  logic        entry_pair [3];
+  logic        entry_silent [3];
+  logic [2:0]  entry_complete;
+  logic [1:0]  alloc_index;
+  logic [1:0]  drain_index;
+  logic [1:0]  entry_count;
+  logic        head_ready;
+  logic        pop;
+
+  assign entry_free = (entry_count != 2'd3);
+  assign entry_index = alloc_index;
+  assign head_ready = (entry_count != 2'd0) && entry_complete[drain_index];
+  assign wr_valid = head_ready && !entry_silent[drain_index];
+  assign wr_out = entry_out[drain_index];
+  assign wr_word = entry_word[drain_index];
+  assign wr_data = {entry_pair[drain_index] ? entry_data[drain_index][63:32] : 32'd0, entry_data[drain_index][31:0]};
+  assign pop = head_ready && (entry_silent[drain_index] || wr_ready);
+
+  for (genvar index = 0; index < 3; index++) begin : gen_entry
+    always_ff @(posedge clk) begin
+      if (alloc && alloc_index == 2'(index)) begin
+        entry_word[index] <= alloc_word;
+        entry_out[index] <= alloc_out;
+        entry_pair[index] <= alloc_pair;
+        entry_silent[index] <= alloc_silent;
+      end
+    end
+
+    for (genvar slot = 0; slot < 8; slot++) begin : gen_byte
+      always_ff @(posedge clk) begin
+        if (product_valid && product_entry == 2'(index) && product_byte == 3'(slot)) begin
+          entry_data[index][8 * slot +: 8] <= result;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_complete[index] <= 1'b0;
+      end else if (alloc && alloc_index == 2'(index)) begin
+        entry_complete[index] <= 1'b0;
+      end else if ((product_valid && product_complete && product_entry == 2'(index))
+                   || (silent_done && silent_entry == 2'(index))) begin
+        entry_complete[index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_index <= 2'd0;
+      drain_index <= 2'd0;
+      entry_count <= 2'd0;
+      item_done <= 1'b0;
+    end else begin
+      if (alloc) begin
+        alloc_index <= (alloc_index == 2'd2) ? 2'd0 : alloc_index + 1'b1;
+      end
+      if (pop) begin
+        drain_index <= (drain_index == 2'd2) ? 2'd0 : drain_index + 1'b1;
+      end
+      entry_count <= entry_count + {1'b0, alloc} - {1'b0, pop};
+      item_done <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    item_done_out <= entry_out[drain_index];
+  end
+
+  assign busy = (entry_count != 2'd0) || close_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(close_start && held_count != 2'd0));
+      assert (!(alloc && !entry_free));
+    end
+  end
+
+  // round(65536 / count) for grids of 1 to 4 by 1 to 4 points
+  function automatic logic [16:0] reciprocal_of(input logic [1:0] last_row, input logic [1:0] last_col);
+    case ((int'(last_row) + 1) * (int'(last_col) + 1))
+      1: reciprocal_of = 17'd65536;
+      2: reciprocal_of = 17'd32768;
+      3: reciprocal_of = 17'd21845;
+      4: reciprocal_of = 17'd16384;
+      6: reciprocal_of = 17'd10923;
+      8: reciprocal_of = 17'd8192;
+      9: reciprocal_of = 17'd7282;
+      12: reciprocal_of = 17'd5461;
+      default: reciprocal_of = 17'd4096;
+    endcase
+  endfunction
+
+endmodule
