@@ -18,7 +18,7 @@ include tools/tools.mk
 run_stage = mkdir -p $(LOGS) $(REPORTS_DIR) && STAGE_INPUT=$(2) $(call layout_stage,$(1))
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/constraints.tcl constraints/func.sdc tools/tools.mk
 
 # stage inputs, hashed by content
 INPUTS_synth := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk

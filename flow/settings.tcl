@@ -1,5 +1,6 @@
 # floorplan
 set core_utilization 0.56
+set placed_utilization_ceiling 0.66
 set max_aspect_ratio 1.3
 set keepout_size 30.0
 set core_margin 2.16
@@ -33,11 +34,15 @@ set clock_layers M4-M7
 set scan_core_chains 15
 set scan_axi_chain 15
 set scan_band_height 10.8
+set scan_max_chain_length 1100
 set scan_output_gate AND2x2_ASAP7_75t_L
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set aclk_delay_buffer BUFx4_ASAP7_75t_L
+set aclk_delay_step 12
 set hold_margin 5
 set setup_margin 0

@@ -35,9 +35,6 @@ if {[file extension $stage_input] eq ".v"} {
 }
 
 # constraints
-# The layout is timed with scan_en free, so that shift paths get their hold
-# repair beside the functional ones.
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+source flow/constraints.tcl
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}

@@ -1,0 +1,96 @@
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# SRAM clock pins off the net while the tree is built
+# The builder would give the macros a tree of their own, clocked well ahead of
+# the registers. They join the register tree's leaf nets afterwards instead.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $inst [$pin getNet]
+  $pin disconnect
+}
+
+# clock tree
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# SRAM clocks onto the nearest ungated leaf net of their clock
+proc gated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 1 }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves $net]} continue
+  dict set leaves $net [gated $net]
+}
+foreach {inst root} $sram_clocks {
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  dict for {net is_gated} $leaves {
+    if {$is_gated} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  [$inst findITerm clk] connect $best
+}
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+source flow/constraints.tcl
+estimate_parasitics -placement
+
+# AXI4-Lite tree delayed to the core tree
+# The AXI4-Lite tree is far smaller than the core's, and transfers between the
+# two clocks need their edges aligned at the registers as at the ports. Buffers
+# go between the aclk pin and the tree until the mean arrivals meet.
+set aclk_net [[[ord::get_db_block] findBTerm aclk] getNet]
+set lag [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+set delay_buffers 0
+while {$lag > $aclk_delay_step && $delay_buffers < 40} {
+  set buffer [insert_buffer -buffer_cell $aclk_delay_buffer -net [$aclk_net getName] -buffer_name aclk_delay -net_name aclk_delay]
+  set aclk_net [[[ord::get_db_block] findBTerm aclk] getNet]
+  estimate_parasitics -placement
+  set lag [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+  incr delay_buffers
+}
+puts [format "cts: %d buffers ahead of the AXI4-Lite tree, %.1f ps left between the mean arrivals" $delay_buffers $lag]
+source flow/constraints.tcl
+estimate_parasitics -placement
+
+# timing repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# reports
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/cts_hold.rpt
+
+write_db $results/5_cts.odb
