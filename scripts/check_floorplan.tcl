@@ -1,0 +1,244 @@
+source flow/settings.tcl
+set platform $::env(PLATFORM_DIR)
+set design $::env(CHECK_DESIGN)
+
+if {[file extension $design] eq ".def"} {
+  foreach lef [list asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x32 fakeram_256x64] {
+    read_lef $platform/lef/$lef.lef
+  }
+  read_def $design
+} else {
+  read_db $design
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set failures 0
+
+proc result {name passed detail} {
+  global failures
+  if {$passed} {
+    puts "pass  $name: $detail"
+  } else {
+    puts "FAIL  $name: $detail"
+    incr failures
+  }
+}
+
+proc overlaps {box area} {
+  lassign $area x1 y1 x2 y2
+  expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
+}
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+result aspect_ratio [expr {$aspect <= $max_aspect_ratio}] [format "%.3f x %.3f um, %.3f against %.2f" $die_width $die_height $aspect $max_aspect_ratio]
+
+# keep-out
+set keepout_dbu [expr {round($keepout_size * $dbu)}]
+set keepout [list [expr {[$die xMax] - $keepout_dbu}] [expr {[$die yMax] - $keepout_dbu}] [$die xMax] [$die yMax]]
+set inside {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $keepout]} { lappend inside [$inst getName] }
+}
+result keepout_cells [expr {![llength $inside]}] "[llength $inside] instances inside [lmap v $keepout {expr {$v / double($dbu)}}] [lrange $inside 0 4]"
+set inside {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[overlaps $box $keepout]} { lappend inside [$bterm getName] }
+    }
+  }
+}
+result keepout_pins [expr {![llength $inside]}] "[llength $inside] pins inside [lrange $inside 0 4]"
+set inside 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[overlaps $wire $keepout]} { incr inside }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [overlaps [$wire getBBox] $keepout]} { incr inside }
+}
+result keepout_wires [expr {!$inside}] "$inside wires or straps inside"
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= [lindex $keepout 0] && [$box yMin] <= [lindex $keepout 1] && [$box xMax] >= [lindex $keepout 2] && [$box yMax] >= [lindex $keepout 3]} {
+    lappend blocked_layers [[$box getTechLayer] getName]
+  }
+}
+set open_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked_layers} { lappend open_layers [$layer getName] }
+}
+result keepout_blockage [expr {![llength $open_layers]}] "routing layers without a blockage over the keep-out: $open_layers"
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= [lindex $keepout 0] && [$box yMin] <= [lindex $keepout 1] && [$box xMax] >= [lindex $keepout 2] && [$box yMax] >= [lindex $keepout 3]} { set placement_blocked 1 }
+}
+result keepout_placement_blockage $placement_blocked "placement blockage over the keep-out"
+
+# utilization over the core less the keep-out
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER} || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set keepout_in_core [expr {max(0, [$core xMax] - [lindex $keepout 0]) * double(max(0, [$core yMax] - [lindex $keepout 1]))}]
+set utilization [expr {$cell_area / ([$core dx] * double([$core dy]) - $keepout_in_core)}]
+result utilization [expr {$utilization >= $core_utilization - 0.01 && $utilization <= $placed_utilization_ceiling}] \
+  [format "%.1f%% of the core less the keep-out, against %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * ($core_utilization - 0.01)}] [expr {100 * $placed_utilization_ceiling}]]
+
+# pins by edge
+set edges {
+  north {fill_*}
+  south {res_*}
+  west {box_* s_axi_* irq aclk aresetn}
+  east {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+set misplaced {}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set expected ""
+  dict for {edge patterns} $edges {
+    foreach pattern $patterns { if {[string match $pattern $name]} { set expected $edge } }
+  }
+  set boxes {}
+  foreach pin [$bterm getBPins] { lappend boxes {*}[$pin getBoxes] }
+  if {![llength $boxes]} {
+    lappend unplaced $name
+    continue
+  }
+  set box [lindex $boxes 0]
+  set actual [expr {
+    [$box yMax] >= [$die yMax] ? "north" :
+    [$box yMin] <= [$die yMin] ? "south" :
+    [$box xMin] <= [$die xMin] ? "west" :
+    [$box xMax] >= [$die xMax] ? "east" : "inside"}]
+  if {$actual ne $expected} { lappend misplaced "$name:$actual" }
+  if {[lindex [split [[$box getTechLayer] getName] M] 1] > 7} { lappend misplaced "$name:[[$box getTechLayer] getName]" }
+}
+result pin_edges [expr {![llength $misplaced] && ![llength $unplaced]}] \
+  "[llength $misplaced] on the wrong edge or layer [lrange $misplaced 0 5], [llength $unplaced] unplaced [lrange $unplaced 0 5]"
+
+# macros
+set bad_orient {}
+set banks {}
+set box_lists {}
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[$inst getOrient] ni {R0 MX MY R180}} { lappend bad_orient "[$inst getName]:[$inst getOrient]" }
+  set box [$inst getBBox]
+  switch -glob [[$inst getMaster] getName]/[$inst getName] {
+    fakeram7_256x32/* { lappend banks $box }
+    fakeram_256x64/*box* { lappend box_lists $box }
+    default { lappend buffers $box }
+  }
+}
+result macro_orientation [expr {![llength $bad_orient]}] "[llength $bad_orient] turned macros [lrange $bad_orient 0 3]"
+set row_top [expr {[$core yMax] - round(2.16 * $dbu)}]
+set in_row [llength [lmap box $banks { if {[$box yMax] >= $row_top} { set box } else continue }]]
+result bank_row [expr {[llength $banks] == 16 && $in_row == 16}] "$in_row of [llength $banks] banks along the north edge"
+set west [llength [lmap box $box_lists { if {[$box xMin] <= [$core xMin]} { set box } else continue }]]
+result box_list_west [expr {[llength $box_lists] == 1 && $west == 1}] "$west of [llength $box_lists] box list macros at the west edge"
+set south [llength [lmap box $buffers { if {[$box yMin] <= [$core yMin]} { set box } else continue }]]
+result output_buffers_south [expr {[llength $buffers] == 2 && $south == 2}] "$south of [llength $buffers] output buffers at the south edge"
+
+# routing layers
+set top_signal [lindex [split $signal_layers -] 1]
+set top_clock [lindex [split $clock_layers -] 1]
+result routing_settings [expr {[string range $top_signal 1 end] <= 7 && [string range $top_clock 1 end] <= 7}] \
+  "signals up to $top_signal, clocks up to $top_clock"
+set high 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
+    if {$op in {0 1 2}} {
+      if {[$decoder getLayer] ne "NULL" && [[$decoder getLayer] getRoutingLevel] > 7} { incr high }
+    }
+  }
+}
+result routing_layers [expr {!$high}] "$high signal wire paths above M7"
+
+# scan chains
+set scan_enable [[$block findBTerm scan_en] getNet]
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+set stitched 0
+set chain_faults {}
+set lengths {}
+for {set chain 0} {$chain < $scan_core_chains + 1} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend chain_faults "$chain:no input"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set domains {}
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    }
+    if {$next eq ""} break
+    incr length
+    dict set domains [clock_port [[$next findITerm CLK] getNet]] 1
+    set last $next
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL" || $length > 100000} break
+  }
+  incr stitched $length
+  lappend lengths $length
+  set expected [expr {$chain == $scan_axi_chain ? "aclk" : "clk"}]
+  if {[dict keys $domains] ne [list $expected]} { lappend chain_faults "$chain:clocks [dict keys $domains]" }
+  if {$length > $scan_max_chain_length} { lappend chain_faults "$chain:$length flops" }
+  set gate ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $scan_output_gate]} { set gate [$iterm getInst] }
+    }
+  }
+  if {$gate eq "" || [[$gate findITerm B] getNet] ne $scan_enable || [[[$gate findITerm Y] getNet] getBTerms] eq ""} {
+    lappend chain_faults "$chain:output not gated by scan_en"
+  }
+}
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} { incr scan_flops }
+  if {[string match DFFHQN* $name]} { lappend plain_flops [$inst getName] }
+}
+result scan_chains [expr {![llength $chain_faults] && $stitched == $scan_flops && $scan_flops > 0 && ![llength $plain_flops]}] \
+  "lengths $lengths, $stitched of $scan_flops scan flops stitched, [llength $plain_flops] plain flops, faults [lrange $chain_faults 0 8]"
+set direct [llength [$scan_enable getITerms]]
+result scan_enable_buffered [expr {$direct > 0 && $direct <= 64}] "scan_en drives $direct pins directly"
+
+puts "check_floorplan: $failures failed"
+if {$failures} { exit 1 }
