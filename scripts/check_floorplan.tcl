@@ -189,6 +189,59 @@ proc clock_port {net} {
   }
   return ""
 }
+# The loads of a net behind the buffers and inverters that repair put in, as
+# {pin name} pairs.
+proc loads_through_buffers {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend found [list $iterm [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# The port that drives a net through buffers and inverters.
+proc source_port {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The ports that a net reaches through buffers and inverters.
+proc reached_ports {net} {
+  set ports {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend next [[$inst findITerm Y] getNet] }
+      }
+    }
+    set nets $next
+  }
+  return $ports
+}
+
 set stitched 0
 set chain_faults {}
 set lengths {}
@@ -203,8 +256,8 @@ for {set chain 0} {$chain < $scan_core_chains + 1} {incr chain} {
   set domains {}
   while 1 {
     set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    foreach load [loads_through_buffers $net] {
+      if {[lindex $load 1] eq "SI"} { set next [[lindex $load 0] getInst] }
     }
     if {$next eq ""} break
     incr length
@@ -220,11 +273,12 @@ for {set chain 0} {$chain < $scan_core_chains + 1} {incr chain} {
   if {$length > $scan_max_chain_length} { lappend chain_faults "$chain:$length flops" }
   set gate ""
   if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $scan_output_gate]} { set gate [$iterm getInst] }
+    foreach load [loads_through_buffers $net] {
+      set inst [[lindex $load 0] getInst]
+      if {[$inst getMaster] eq [[ord::get_db] findMaster $scan_output_gate]} { set gate $inst }
     }
   }
-  if {$gate eq "" || [[$gate findITerm B] getNet] ne $scan_enable || [[[$gate findITerm Y] getNet] getBTerms] eq ""} {
+  if {$gate eq "" || [source_port [[$gate findITerm B] getNet]] ne "scan_en" || "scan_out\[$chain\]" ni [reached_ports [[$gate findITerm Y] getNet]]} {
     lappend chain_faults "$chain:output not gated by scan_en"
   }
 }
