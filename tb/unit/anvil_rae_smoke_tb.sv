@@ -194,6 +194,17 @@ module anvil_rae_smoke_tb;
       end
     end
     fill_req_ready <= ($urandom_range(99) >= stall_percent);
+    if (!rst_n) begin
+      request_level.delete();
+      request_row.delete();
+      request_col.delete();
+      request_rows.delete();
+      request_quads.delete();
+      request_group.delete();
+      beat_row = 0;
+      beat_quad = 0;
+      held = 1'b0;
+    end
     if (!held) begin
       fill_valid <= 1'b0;
       if (request_level.size() != 0 && $urandom_range(99) >= stall_percent) begin
@@ -234,7 +245,8 @@ module anvil_rae_smoke_tb;
     res_ready <= ($urandom_range(99) >= stall_percent);
   end
 
-  task automatic run_case(string name);
+  // interrupt: 0 none, 1 core reset, 2 AXI reset, each halfway through the results
+  task automatic run_case(string name, int interrupt);
     logic [1:0]  resp;
     logic [31:0] value;
     int          start_beats;
@@ -258,6 +270,36 @@ module anvil_rae_smoke_tb;
     send_boxes();
     while (beats_seen < beat_total) begin
       @(negedge clk);
+      if (interrupt == 1 && beats_seen >= beat_total / 2) begin
+        rst_n = 1'b0;
+        repeat (20) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (8) @(negedge clk);
+        axi_read(12'h004, value);
+        if (value[0] != 1'b0) begin
+          errors++;
+        end
+        for (int addr = 12'h020; addr <= 12'h028; addr += 4) begin
+          axi_read(12'(addr), value);
+          if (value != 32'd0) begin
+            $display("counter %h reads %0d after a core reset", addr, value);
+            errors++;
+          end
+        end
+        $display("case %s: core reset after %0d beats", name, beats_seen);
+        return;
+      end
+      if (interrupt == 2 && beats_seen >= beat_total / 2) begin
+        interrupt = 0;
+        aresetn = 1'b0;
+        repeat (10) @(negedge aclk);
+        aresetn = 1'b1;
+        axi_read(12'h004, value);
+        if (value[1:0] != 2'b01) begin
+          $display("status %h after an AXI reset in a batch", value);
+          errors++;
+        end
+      end
     end
     repeat (20) @(negedge aclk);
     axi_read(12'h004, value);
@@ -278,6 +320,36 @@ module anvil_rae_smoke_tb;
     $display("case %s: %0d beats, %0d cycles, %0d errors so far", name, beats_seen, value, errors);
   endtask
 
+  // a START taken by the slave and lost to a core reset gets SLVERR
+  task automatic cancelled_start();
+    logic [1:0]  resp;
+    logic [31:0] value;
+    fork
+      axi_write(12'h000, 32'h1, resp);
+      begin
+        @(negedge aclk);
+        while (!(s_axi_wvalid && s_axi_wready)) @(negedge aclk);
+        @(posedge aclk);
+        #1;
+        rst_n = 1'b0;
+        repeat (20) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    if (resp != 2'b10) begin
+      $display("cancelled START answered %b", resp);
+      errors++;
+    end
+    repeat (8) @(negedge clk);
+    axi_read(12'h004, value);
+    if (value[0] != 1'b0) begin
+      errors++;
+    end
+    if (box_ready) begin
+      errors++;
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     errors = 0;
@@ -296,8 +368,16 @@ module anvil_rae_smoke_tb;
     if (value != 32'h5241_0001) begin
       errors++;
     end
-    run_case(case_name);
-    run_case(case_name);
+    if ($test$plusargs("resets")) begin
+      cancelled_start();
+      run_case(case_name, 1);
+      run_case(case_name, 0);
+      run_case(case_name, 2);
+      run_case(case_name, 0);
+    end else begin
+      run_case(case_name, 0);
+      run_case(case_name, 0);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
