@@ -103,15 +103,18 @@ module fill_unit (
     if (!rst_n) begin
       bank_last <= 1'b0;
       fill_done <= 1'b0;
+      fill_done_window <= 1'b0;
     end else begin
       bank_last <= write_last;
       fill_done <= bank_last;
+      if (bank_last) begin
+        fill_done_window <= bank_window;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     bank_window <= write_window;
-    fill_done_window <= bank_window;
   end
 
   always_ff @(posedge clk) begin

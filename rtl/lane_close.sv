@@ -183,6 +183,7 @@ module lane_close (
       drain_index <= 2'd0;
       entry_count <= 2'd0;
       item_done <= 1'b0;
+      item_done_out <= 1'b0;
     end else begin
       if (alloc) begin
         alloc_index <= (alloc_index == 2'd2) ? 2'd0 : alloc_index + 1'b1;
@@ -192,11 +193,10 @@ module lane_close (
       end
       entry_count <= entry_count + {1'b0, alloc} - {1'b0, pop};
       item_done <= pop;
+      if (pop) begin
+        item_done_out <= entry_out[drain_index];
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    item_done_out <= entry_out[drain_index];
   end
 
   assign busy = (entry_count != 2'd0) || close_busy;

@@ -205,15 +205,18 @@ module lane_mac (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_done <= 1'b0;
+      read_done_window <= 1'b0;
       silent_done <= 1'b0;
     end else begin
       read_done <= record_fire;
+      if (record_fire) begin
+        read_done_window <= record_window_q[0];
+      end
       silent_done <= record_fire && record_silent_q[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_done_window <= record_window_q[0];
     silent_entry <= record_entry_q[0];
   end
 

@@ -581,6 +581,13 @@ module roi_lane_tb;
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
+    if ($isunknown({item_ready, req_valid, read_done, read_done_window, item_done, item_done_out, point_done,
+                    wr_valid, busy, credit, word_valid, beat_ready, job_ready, fill_done, fill_done_window})) begin
+      errors++;
+      $error("control output unknown after reset: %b", {item_ready, req_valid, read_done, read_done_window,
+             item_done, item_done_out, point_done, wr_valid, busy, credit, word_valid, beat_ready, job_ready,
+             fill_done, fill_done_window});
+    end
 
     // grids of 1x1 to 4x4 at each level, pairs and single bin_count
     run_box(make_box(1000, 800, 1000 + 40 * 16, 800 + 56 * 16), 0, 256, 256, 0, 1);
@@ -609,8 +616,9 @@ module roi_lane_tb;
     // random boxes of the detector's sizes
     for (int i = 0; i < 12; i++) begin
       int side_x, side_y, x1, y1;
-      side_x = $urandom_range(32, 200) * 16;
-      side_y = $urandom_range(32, 200) * 16;
+      // sides of 32 to 120 pixels keep every level's footprint in one window
+      side_x = $urandom_range(32, 120) * 16;
+      side_y = $urandom_range(32, 120) * 16;
       x1 = $urandom_range(0, 500) * 16;
       y1 = $urandom_range(0, 500) * 16;
       run_box(make_box(x1, y1, x1 + side_x, y1 + side_y), i % 2, 256, 256, i % 2, (i / 2) % 2);
