@@ -91,7 +91,7 @@ $(RESULTS_DIR)/8_final.def: $(RESULTS_DIR)/8_final.odb
 
 $(RESULTS_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sum
 	klayout -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) \
-	  -rd def=$(RESULTS_DIR)/8_final.def -rd out=$@ 2>&1 | tee $(LOGS)/gds.log
+	  -rd def_file=$(RESULTS_DIR)/8_final.def -rd out=$@ 2>&1 | tee $(LOGS)/gds.log
 
 # floorplan and scan targets on the placed design
 check: $(RESULTS_DIR)/4_place.odb

@@ -46,3 +46,9 @@ set aclk_delay_buffer BUFx4_ASAP7_75t_L
 set aclk_delay_step 12
 set hold_margin 5
 set setup_margin 0
+
+# finish
+set filler_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$flavour }
+}
