@@ -78,6 +78,17 @@ module anvil_rae #(
     .sync_n    (core_rst_n)
   );
 
+  // the core reset also gates the AXI4-Lite readies, so its pin copy is released on aclk
+  logic core_pin_axi_n;
+
+  reset_sync #(.SYNC_COPY(1'b0)) u_core_reset_axi (
+    .clk       (aclk),
+    .rst_pin_n (rst_n),
+    .test_mode (test_mode),
+    .pin_n     (core_pin_axi_n),
+    .sync_n    ()
+  );
+
   reset_sync u_axi_reset (
     .clk       (aclk),
     .rst_pin_n (aresetn),
@@ -104,7 +115,7 @@ module anvil_rae #(
     .aclk               (aclk),
     .rst_n              (axi_rst_n),
     .axi_pin_n          (axi_pin_n),
-    .core_pin_n         (core_pin_n),
+    .core_pin_n         (core_pin_axi_n),
     .core_rst_n         (core_rst_n),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
@@ -189,7 +200,7 @@ module anvil_rae #(
       cfg_groups_minus_1 <= '0;
       cfg_map_height <= '0;
       cfg_map_width <= '0;
-    end else if (start_take) begin
+    end else if (batch_start) begin
       cfg_pooled <= reg_pooled;
       cfg_groups_minus_1 <= reg_groups_minus_1;
       cfg_map_height <= reg_map_height;
@@ -615,7 +626,7 @@ module anvil_rae #(
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || start_take) begin
+    if (!core_rst_n || batch_start) begin
       counting <= 1'b0;
       count_cycles <= '0;
       count_points <= '0;

@@ -40,9 +40,13 @@ module box_sorter (
   logic        issue_done;
   logic        pipe_busy;
   logic [8:0]  issue_count;
-  logic [5:0]  prefix_index;
+  logic [6:0]  prefix_index;
   logic [8:0]  prefix_low;
   logic [8:0]  prefix_high;
+  logic        prefix_write;
+  logic [5:0]  prefix_bucket;
+  logic [8:0]  prefix_count_low;
+  logic [8:0]  prefix_count_high;
 
   // order tables: low-digit pass result and final order
   logic [7:0]  order_low [256];
@@ -264,19 +268,34 @@ module box_sorter (
     end
   end
 
+  // prefix sum, one bucket a cycle: read a count, then write the running sum in its place
+  always_ff @(posedge clk) begin
+    prefix_bucket <= prefix_index[5:0];
+    prefix_count_low <= count_low[prefix_index[5:0]];
+    prefix_count_high <= count_high[prefix_index[4:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefix_write <= 1'b0;
+    end else begin
+      prefix_write <= (state == PREFIX) && !prefix_index[6];
+    end
+  end
+
   // bucket counters: count, prefix sum, then positions
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (start) begin
       for (int bucket = 0; bucket < 64; bucket++) begin
         count_low[bucket] <= '0;
       end
       for (int bucket = 0; bucket < 32; bucket++) begin
         count_high[bucket] <= '0;
       end
-    end else if (state == PREFIX) begin
-      count_low[prefix_index] <= prefix_low;
-      if (!prefix_index[5]) begin
-        count_high[prefix_index[4:0]] <= prefix_high;
+    end else if (prefix_write) begin
+      count_low[prefix_bucket] <= prefix_low;
+      if (!prefix_bucket[5]) begin
+        count_high[prefix_bucket[4:0]] <= prefix_high;
       end
     end else if (key_valid) begin
       if (key_kind != TAG_HIGH) begin
@@ -289,13 +308,13 @@ module box_sorter (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (start) begin
       prefix_low <= '0;
       prefix_high <= '0;
-    end else if (state == PREFIX) begin
-      prefix_low <= prefix_low + count_low[prefix_index];
-      if (!prefix_index[5]) begin
-        prefix_high <= prefix_high + count_high[prefix_index[4:0]];
+    end else if (prefix_write) begin
+      prefix_low <= prefix_low + prefix_count_low;
+      if (!prefix_bucket[5]) begin
+        prefix_high <= prefix_high + prefix_count_high;
       end
     end
   end
@@ -334,8 +353,8 @@ module box_sorter (
           end
         end
         PREFIX: begin
-          prefix_index <= prefix_index + 6'd1;
-          if (prefix_index == 6'd63) begin
+          prefix_index <= prefix_index + 7'd1;
+          if (prefix_index[6]) begin
             state <= PASS_LOW;
             issue_count <= '0;
             issue_done <= 1'b0;

@@ -1,4 +1,6 @@
-module reset_sync (
+module reset_sync #(
+  parameter bit SYNC_COPY = 1'b1
+) (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
@@ -19,8 +21,12 @@ module reset_sync (
   end
 
   // fully synchronous copy for the rest of the domain
-  always_ff @(posedge clk) begin
-    sync_stage <= {sync_stage[0], pin_stage[1]};
+  if (SYNC_COPY) begin : gen_sync
+    always_ff @(posedge clk) begin
+      sync_stage <= {sync_stage[0], pin_stage[1]};
+    end
+  end else begin : gen_no_sync
+    assign sync_stage = pin_stage;
   end
 
   assign pin_n = test_mode ? rst_pin_n : pin_stage[1];

@@ -58,8 +58,9 @@ module skid_buffer #(
     end
   end
 
+  // loading on every accepted beat keeps the output ready off this enable
   always_ff @(posedge clk) begin
-    if (in_fire && !out_free) begin
+    if (in_fire) begin
       skid_data <= in_data;
     end
   end

@@ -192,12 +192,19 @@ module work_scheduler #(
   logic [3:0]  probe_cell_last;
   logic [1:0]  probe_sample_first;
   logic [1:0]  probe_sample_last;
-  logic [3:0]  probe_stage;
+  logic [4:0]  probe_stage;
   logic        probe_done;
   logic [16:0] probe_bin;
   logic [16:0] probe_sub;
+  logic [20:0] cell_first_part;
+  logic [20:0] cell_last_part;
+  logic [18:0] sample_first_part;
+  logic [18:0] sample_last_part;
+  logic [19:0] base_half;
+  logic        part_axis;
   logic [21:0] offset_first;
   logic [21:0] offset_last;
+  logic [19:0] offset_base;
   logic        offset_axis;
   logic [12:0] coord_first;
   logic [12:0] coord_last;
@@ -216,31 +223,42 @@ module work_scheduler #(
 
   assign probe_bin = (probe_axis == AXIS_COLS) ? box_bin_w : box_bin_h;
   assign probe_sub = (probe_axis == AXIS_COLS) ? box_sub_w : box_sub_h;
-  assign probe_done = probe_stage[3];
+  assign probe_done = probe_stage[4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_stage <= '0;
     end else begin
-      probe_stage <= {probe_stage[2:0], probe_start};
+      probe_stage <= {probe_stage[3:0], probe_start};
     end
   end
 
+  // products of the bin and sample steps
   always_ff @(posedge clk) begin
-    offset_first <= 22'(probe_cell_first * probe_bin) + 22'(probe_sample_first * probe_sub);
-    offset_last <= 22'(probe_cell_last * probe_bin) + 22'(probe_sample_last * probe_sub);
-    offset_axis <= probe_axis;
+    cell_first_part <= 21'(probe_cell_first * probe_bin);
+    cell_last_part <= 21'(probe_cell_last * probe_bin);
+    sample_first_part <= 19'(probe_sample_first * probe_sub);
+    sample_last_part <= 19'(probe_sample_last * probe_sub);
+    if (probe_axis == AXIS_COLS) begin
+      base_half <= 20'(box_fx1) + 20'(box_sub_w[16:1]);
+    end else begin
+      base_half <= 20'(box_fy1) + 20'(box_sub_h[16:1]);
+    end
+    part_axis <= probe_axis;
   end
 
-  logic [18:0] coord_base;
-  logic [15:0] coord_half;
+  always_ff @(posedge clk) begin
+    offset_first <= 22'(cell_first_part) + 22'(sample_first_part);
+    offset_last <= 22'(cell_last_part) + 22'(sample_last_part);
+    offset_base <= base_half;
+    offset_axis <= part_axis;
+  end
+
   logic [21:0] sum_first;
   logic [21:0] sum_last;
 
-  assign coord_base = (offset_axis == AXIS_COLS) ? box_fx1 : box_fy1;
-  assign coord_half = (offset_axis == AXIS_COLS) ? box_sub_w[16:1] : box_sub_h[16:1];
-  assign sum_first = 22'(coord_base) + offset_first + 22'(coord_half);
-  assign sum_last = 22'(coord_base) + offset_last + 22'(coord_half);
+  assign sum_first = offset_first + 22'(offset_base);
+  assign sum_last = offset_last + 22'(offset_base);
 
   // only whole map cells are kept
   always_ff @(posedge clk) begin
@@ -277,6 +295,8 @@ module work_scheduler #(
   // block planner
   logic [3:0]  row;
   logic [3:0]  row_end;
+  logic [7:0]  row_first;
+  logic [7:0]  run_bins;
   logic [3:0]  col;
   logic [3:0]  col_end;
   logic [3:0]  extent_cell;
@@ -376,6 +396,7 @@ module work_scheduler #(
             full_col_origin <= probe_origin;
             full_quads <= 5'(probe_extent);
             row <= '0;
+            row_first <= '0;
             plan_state <= PLAN_ROW;
           end
         end
@@ -386,6 +407,7 @@ module work_scheduler #(
           end else if (full_fits) begin
             extent_cell <= row;
             row_end <= row;
+            run_bins <= '0;
             probe_start <= 1'b1;
             probe_axis <= AXIS_ROWS;
             probe_cell_first <= row;
@@ -403,14 +425,15 @@ module work_scheduler #(
               best_row_origin <= probe_origin;
               best_rows <= probe_extent;
               row_end <= extent_cell + 4'd1;
+              run_bins <= run_bins + 8'(pooled_size);
             end
             if (probe_fits && extent_cell != pooled_last) begin
               extent_cell <= extent_cell + 4'd1;
               probe_start <= 1'b1;
               probe_cell_last <= extent_cell + 4'd1;
             end else if (probe_fits || row_end != row) begin
-              block_first <= 8'(row) * 8'(pooled_size);
-              block_count <= (probe_fits ? 8'(extent_cell) + 8'd1 - 8'(row) : 8'(row_end) - 8'(row)) * 8'(pooled_size);
+              block_first <= row_first;
+              block_count <= probe_fits ? run_bins + 8'(pooled_size) : run_bins;
               block_last_in_box <= probe_fits ? 1'b1 : (row_end == pooled_size);
               block_from_cols <= 1'b0;
               block_subwindow <= 1'b0;
@@ -444,6 +467,7 @@ module work_scheduler #(
         PLAN_COL: begin
           if (col == pooled_size) begin
             row <= row + 4'd1;
+            row_first <= row_first + 8'(pooled_size);
             plan_state <= PLAN_ROW;
           end else begin
             extent_cell <= col;
@@ -469,7 +493,7 @@ module work_scheduler #(
               probe_start <= 1'b1;
               probe_cell_last <= extent_cell + 4'd1;
             end else if ((probe_fits && row_fits) || col_end != col) begin
-              block_first <= 8'(row) * 8'(pooled_size) + 8'(col);
+              block_first <= row_first + 8'(col);
               block_count <= (probe_fits && row_fits) ? 8'(extent_cell) + 8'd1 - 8'(col) : 8'(col_end) - 8'(col);
               block_last_in_box <= (row == pooled_last) && ((probe_fits && row_fits) || col_end == pooled_size);
               block_from_cols <= 1'b1;
@@ -481,7 +505,7 @@ module work_scheduler #(
               plan_state <= PLAN_EMIT;
             end else begin
               // a single bin larger than a window: one sub-window per sample point
-              block_first <= 8'(row) * 8'(pooled_size) + 8'(col);
+              block_first <= row_first + 8'(col);
               block_count <= 8'd1;
               block_last_in_box <= (row == pooled_last) && (col == pooled_last);
               block_subwindow <= 1'b1;
@@ -572,6 +596,7 @@ module work_scheduler #(
               plan_state <= PLAN_COL;
             end else begin
               row <= row_end;
+              row_first <= row_first + block_count;
               plan_state <= PLAN_ROW;
             end
           end
