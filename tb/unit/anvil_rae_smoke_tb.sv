@@ -77,6 +77,20 @@ module anvil_rae_smoke_tb;
   string        case_name;
   bit           trace;
 
+  // no output is unknown once both resets have acted
+  bit outputs_checked = 1'b0;
+
+  always @(negedge clk) begin
+    if (outputs_checked && $isunknown({box_ready, fill_req_valid, fill_req_level, fill_req_row, fill_req_col,
+                                       fill_req_rows, fill_req_quads, fill_req_group, fill_ready, res_valid,
+                                       res_data, res_keep, res_box, res_group, res_bin, res_last,
+                                       s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                                       s_axi_rvalid, s_axi_rdata, s_axi_rresp, irq, scan_out})) begin
+      $display("unknown output at %0t", $time);
+      errors++;
+    end
+  end
+
   // feature of the test DMA
   function automatic logic [7:0] feature(int level, int row, int col, int channel);
     logic [31:0] h;
@@ -362,6 +376,7 @@ module anvil_rae_smoke_tb;
       stall_percent = 0;
     end
     repeat (20) @(negedge clk);
+    outputs_checked = 1'b1;
     rst_n = 1'b1;
     aresetn = 1'b1;
     axi_read(12'h02C, value);
