@@ -187,6 +187,7 @@ module lane_point_gen (
   logic        last_col;
   logic        bin_end;
   logic        item_end;
+  logic        final_bin;
   logic        close_read;
   logic        wordless;
   logic        wordless_zero;
@@ -206,7 +207,8 @@ module lane_point_gen (
   assign last_row = (sy == last_sy) || (next_y > {3'b0, map_h_fixed});
   assign last_col = (sx == last_sx) || (next_x > {3'b0, map_w_fixed});
   assign bin_end = subwindow || ((sy == last_sy) && (sx == last_sx));
-  assign item_end = bin_end && (subwindow || !pair || second);
+  assign final_bin = subwindow || !pair || second;
+  assign item_end = bin_end && final_bin;
   assign close_read = on_map && (subwindow ? item_last : (last_row && last_col));
   assign wordless = !on_map && (subwindow ? item_last : (bin_end && fresh));
   assign wordless_zero = !subwindow || fresh;
@@ -361,7 +363,9 @@ module lane_point_gen (
       corner_item_end <= item_end;
       corner_window <= window;
       corner_silent <= subwindow && !item_last;
-      corner_info <= {entry, second, item_end, last_sy, last_sx};
+      // the close of the item's last bin completes its word, whether or not
+      // later points of that bin are off the map
+      corner_info <= {entry, second, final_bin, last_sy, last_sx};
     end
   end
 

@@ -609,6 +609,14 @@ module roi_lane_tb;
     run_box(make_box(16, 16, 16, 16), 0, 1, 1, 0, 0);
     wait_idle(20000);
 
+    // map edge at x = 30 px: single bins whose points read and whose last
+    // point is off the map, then pairs whose first bin is off the map and
+    // whose second bin reads (bins 6 and 7)
+    run_box(make_box(100 * 16, 100 * 16, 156 * 16, 156 * 16), 0, 256, 30, 0, 0);
+    wait_idle(20000);
+    run_box(make_box(100 * 16, 100 * 16, 156 * 16, 156 * 16), 0, 256, 30, 1, 1);
+    wait_idle(20000);
+
     // samples on half pixels: the weights are equal and many sums tie
     run_box(make_box(640, 640, 1088, 1088), 0, 256, 256, 0, 1);
     wait_idle(20000);
