@@ -242,8 +242,19 @@ module box_sorter (
   logic [7:0]  place_position;
   logic [7:0]  place_index;
 
+  logic [8:0]  bucket_low_count;
+  logic [8:0]  bucket_high_count;
+  logic [8:0]  bucket_low_next;
+  logic [8:0]  bucket_high_next;
+
   assign bucket_low = key[5:0];
   assign bucket_high = key[10:6];
+  assign bucket_low_count = count_low[bucket_low];
+  assign bucket_high_count = count_high[bucket_high];
+
+  // one shared incrementer for each array
+  assign bucket_low_next = bucket_low_count + 9'd1;
+  assign bucket_high_next = bucket_high_count + 9'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,7 +266,7 @@ module box_sorter (
 
   always_ff @(posedge clk) begin
     place_final <= (key_kind == TAG_HIGH);
-    place_position <= (key_kind == TAG_HIGH) ? count_high[bucket_high][7:0] : count_low[bucket_low][7:0];
+    place_position <= (key_kind == TAG_HIGH) ? bucket_high_count[7:0] : bucket_low_count[7:0];
     place_index <= key_index;
   end
 
@@ -299,10 +310,10 @@ module box_sorter (
       end
     end else if (key_valid) begin
       if (key_kind != TAG_HIGH) begin
-        count_low[bucket_low] <= count_low[bucket_low] + 9'd1;
+        count_low[bucket_low] <= bucket_low_next;
       end
       if (key_kind != TAG_LOW) begin
-        count_high[bucket_high] <= count_high[bucket_high] + 9'd1;
+        count_high[bucket_high] <= bucket_high_next;
       end
     end
   end
