@@ -9,6 +9,18 @@ module bank_array (
   output logic [511:0] read_data
 );
 
+`ifndef SYNTHESIS
+  // rst_n is random at the first edges, until the reset pin has passed its
+  // synchronizer, so the checks start once rst_n has been seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   for (genvar bank = 0; bank < 16; bank++) begin : gen_bank
     logic       enable_q;
     logic       write_q;
@@ -40,11 +52,13 @@ module bank_array (
       .rd_out  (read_data[32 * bank +: 32])
     );
 
+`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(read_valid[bank] && write_enable[bank]));
       end
     end
+`endif
   end
 
 endmodule

@@ -201,12 +201,20 @@ module lane_close (
 
   assign busy = (entry_count != 2'd0) || close_busy;
 
+`ifndef SYNTHESIS
+  // rst_n is random at the first edges, until the reset pin has passed its
+  // synchronizer, so the checks start once rst_n has been seen low
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(close_start && held_count != 2'd0));
       assert (!(alloc && !entry_free));
     end
   end
+`endif
 
   // round(65536 / count) for grids of 1 to 4 by 1 to 4 points
   function automatic logic [16:0] reciprocal_of(input logic [1:0] last_row, input logic [1:0] last_col);

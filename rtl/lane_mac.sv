@@ -223,8 +223,15 @@ module lane_mac (
   assign busy = (outstanding != 3'd0) || !weight_empty || word_q_valid || product_valid || close_start
              || record_valid_q[0];
 
+`ifndef SYNTHESIS
+  // rst_n is random at the first edges, until the reset pin has passed its
+  // synchronizer, so the checks start once rst_n has been seen low
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(word_valid && outstanding == 3'd0));
       assert (!(word_valid && weight_empty));
       assert (!(record_valid && record_full && !record_fire));
@@ -233,5 +240,6 @@ module lane_mac (
       assert (!(inject_valid && (product_valid || close_start)));
     end
   end
+`endif
 
 endmodule

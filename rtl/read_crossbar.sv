@@ -22,6 +22,18 @@ module read_crossbar #(
   logic [7:0]         candidate_addr [LANES];
   logic [LANES-1:0]   granted;
 
+`ifndef SYNTHESIS
+  // rst_n is random at the first edges, until the reset pin has passed its
+  // synchronizer, so the checks start once rst_n has been seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_slot
     logic [1:0]  count;
     logic [11:0] head;
@@ -57,13 +69,15 @@ module read_crossbar #(
       end
     end
 
+`ifndef SYNTHESIS
     // a lane holds two credits, so its slot never takes a third request
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(lane_req_valid[lane] && count == 2'd2));
         assert (count != 2'd3);
       end
     end
+`endif
   end
 
   // bank arbiters, round robin over the lanes; a bank being filled grants none
