@@ -63,9 +63,9 @@ set_output_delay {*}$axi_outside -max 703 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # chain 15 holds the AXI4-Lite registers
-set_input_delay {*}$axi_outside -max 280 [get_ports {scan_in[15]}]
+set_input_delay {*}$axi_outside -max 140 [get_ports {scan_in[15]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$axi_outside -max 280 [get_ports {scan_out[15]}]
+set_output_delay {*}$axi_outside -max 140 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
