@@ -28,6 +28,7 @@ for gds in gds_files:
     for cell in list(layout.each_cell()):
         if cell.is_ghost_cell() and library.has_cell(cell.name):
             cell.copy_tree(library.cell(cell.name))
+            cell.ghost_cell = False
 
 # The SRAM macros have no drawn view in the kit; they stay empty, as in every
 # ASAP7 block that uses them.
