@@ -29,27 +29,30 @@ module lane_close (
   output logic        busy
 );
 
-  // channels 1 to 3 wait while channel 0 enters the multiplier
-  logic [71:0] held;
-  logic [1:0]  held_count;
+  // the four channels and the reciprocal are registered at the close and
+  // enter the multiplier one a cycle, so no select stands before it
+  logic [95:0] held;
+  logic [2:0]  held_count;
   logic [7:0]  held_info;
+  logic [16:0] held_reciprocal;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_count <= 2'd0;
+      held_count <= 3'd0;
     end else if (close_start) begin
-      held_count <= 2'd3;
-    end else if (held_count != 2'd0) begin
+      held_count <= 3'd4;
+    end else if (held_count != 3'd0) begin
       held_count <= held_count - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (close_start) begin
-      held <= close_zero ? 72'd0 : accumulator[95:24];
+      held <= close_zero ? 96'd0 : accumulator;
       held_info <= close_info;
+      held_reciprocal <= reciprocal_of(close_info[3:2], close_info[1:0]);
     end else begin
-      held <= {24'd0, held[71:24]};
+      held <= {24'd0, held[95:24]};
     end
   end
 
@@ -59,10 +62,10 @@ module lane_close (
   logic [1:0]  operand_channel;
   logic [16:0] reciprocal;
 
-  assign operand = close_start ? (close_zero ? 24'd0 : accumulator[23:0]) : held[23:0];
-  assign operand_info = close_start ? close_info : held_info;
-  assign operand_channel = close_start ? 2'd0 : 2'd3 - held_count + 2'd1;
-  assign reciprocal = reciprocal_of(operand_info[3:2], operand_info[1:0]);
+  assign operand = held[23:0];
+  assign operand_info = held_info;
+  assign operand_channel = 2'(3'd4 - held_count);
+  assign reciprocal = held_reciprocal;
 
   logic               scale_valid;
   logic signed [30:0] slice_low;
@@ -76,7 +79,7 @@ module lane_close (
     if (!rst_n) begin
       scale_valid <= 1'b0;
     end else begin
-      scale_valid <= close_start || (held_count != 2'd0);
+      scale_valid <= (held_count != 3'd0);
     end
   end
 
@@ -123,7 +126,7 @@ module lane_close (
   assign rounded = quotient + 18'(round_up);
   assign result = (rounded > 18'sd127) ? 8'h7f : (rounded < -18'sd128) ? 8'h80 : rounded[7:0];
 
-  assign close_busy = (held_count != 2'd0) || scale_valid || product_valid;
+  assign close_busy = (held_count != 3'd0) || scale_valid || product_valid;
 
   // result words, one entry per item in issue order
   logic [63:0] entry_data [3];
@@ -210,7 +213,7 @@ module lane_close (
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin
-      assert (!(close_start && held_count != 2'd0));
+      assert (!(close_start && held_count > 3'd1));
       assert (!(alloc && !entry_free));
     end
   end

@@ -393,39 +393,50 @@ module lane_point_gen (
     end
   end
 
-  // corner weight, (a * b + 512) >> 10 over two cycles
-  logic [9:0] weight_a;
-  logic [9:0] weight_b;
-  logic       weight_a_valid;
-  logic [9:0] weight_flags_a;
-  logic [14:0] product_low;
-  logic [14:0] product_high;
+  // corner weight, (a * b + 512) >> 10 over three cycles: factors, four
+  // 5 x 5 partial products, rounded sum; the weight still reaches the FIFO
+  // two cycles before its corner word can return
+  logic [9:0]  weight_a;
+  logic [9:0]  weight_b;
+  logic        weight_a_valid;
+  logic [9:0]  weight_flags_a;
+  logic [9:0]  partial [4];
   logic        weight_b_valid;
   logic [9:0]  weight_flags_b;
   logic [19:0] weight_sum;
+  logic [8:0]  weight_c;
+  logic        weight_c_valid;
+  logic [9:0]  weight_flags_c;
 
   always_ff @(posedge clk) begin
     weight_a <= corner_index[1] ? {1'b0, corner_ly} : 10'd512 - {1'b0, corner_ly};
     weight_b <= corner_index[0] ? {1'b0, corner_lx} : 10'd512 - {1'b0, corner_lx};
     weight_flags_a <= {corner_first && corner_index == 2'd0, corner_close && corner_index == 2'd3, corner_info};
-    product_low <= 15'(weight_a * weight_b[4:0]);
-    product_high <= 15'(weight_a * weight_b[9:5]);
+    partial[0] <= weight_a[4:0] * weight_b[4:0];
+    partial[1] <= weight_a[4:0] * weight_b[9:5];
+    partial[2] <= weight_a[9:5] * weight_b[4:0];
+    partial[3] <= weight_a[9:5] * weight_b[9:5];
     weight_flags_b <= weight_flags_a;
+    weight_c <= weight_sum[18:10];
+    weight_flags_c <= weight_flags_b;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       weight_a_valid <= 1'b0;
       weight_b_valid <= 1'b0;
+      weight_c_valid <= 1'b0;
     end else begin
       weight_a_valid <= issue;
       weight_b_valid <= weight_a_valid;
+      weight_c_valid <= weight_b_valid;
     end
   end
 
-  assign weight_sum = {5'd0, product_low} + {product_high, 5'd0} + 20'd512;
-  assign weight_valid = weight_b_valid;
-  assign weight_data = {weight_sum[18:10], weight_flags_b};
+  assign weight_sum = {10'd0, partial[0]} + {5'd0, partial[1], 5'd0} + {5'd0, partial[2], 5'd0}
+                    + {partial[3], 10'd0} + 20'd512;
+  assign weight_valid = weight_c_valid;
+  assign weight_data = {weight_c, weight_flags_c};
 
   // bins with no read close on their own once the pipeline has drained
   assign inject_valid = corner_valid && !corner_on && corner_wordless && corner_done;
@@ -445,7 +456,8 @@ module lane_point_gen (
     end
   end
 
-  assign busy = slot_valid || launched || prepared || item_valid || corner_valid || weight_a_valid || weight_b_valid;
+  assign busy = slot_valid || launched || prepared || item_valid || corner_valid || weight_a_valid || weight_b_valid
+              || weight_c_valid;
 
 `ifndef SYNTHESIS
   // rst_n is random at the first edges, until the reset pin has passed its

@@ -18,6 +18,7 @@ module read_crossbar #(
   // retry slots: the oldest request of each lane competes, so a lane is
   // granted in issue order
   logic [LANES-1:0]   candidate_valid;
+  logic [15:0]        candidate_banks [LANES];
   logic [3:0]         candidate_bank [LANES];
   logic [7:0]         candidate_addr [LANES];
   logic [LANES-1:0]   granted;
@@ -35,36 +36,47 @@ module read_crossbar #(
 `endif
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_slot
-    logic [1:0]  count;
+    logic        head_valid;
+    logic        tail_valid;
     logic [11:0] head;
+    logic [15:0] head_banks;
     logic [11:0] tail;
     logic [11:0] incoming;
-    logic        push;
-    logic        pop;
+    logic [15:0] incoming_banks;
+    logic [11:0] refill;
+    logic [15:0] refill_banks;
 
+    // the head bank is also kept decoded, so that the arbiters see a
+    // register bit rather than a compare behind the slot state
     assign incoming = {lane_req_bank[4 * lane +: 4], lane_req_addr[8 * lane +: 8]};
-    assign candidate_valid[lane] = (count != 2'd0) || lane_req_valid[lane];
-    assign candidate_bank[lane] = (count != 2'd0) ? head[11:8] : incoming[11:8];
-    assign candidate_addr[lane] = (count != 2'd0) ? head[7:0] : incoming[7:0];
+    assign incoming_banks = 16'(lane_req_valid[lane]) << lane_req_bank[4 * lane +: 4];
+    assign candidate_valid[lane] = head_valid || lane_req_valid[lane];
+    assign candidate_banks[lane] = head_valid ? head_banks : incoming_banks;
+    assign candidate_bank[lane] = head_valid ? head[11:8] : incoming[11:8];
+    assign candidate_addr[lane] = head_valid ? head[7:0] : incoming[7:0];
 
-    assign pop = (count != 2'd0) && granted[lane];
-    assign push = lane_req_valid[lane] && !((count == 2'd0) && granted[lane]);
+    // next head when the current one leaves or the slot is empty
+    assign refill = tail_valid ? tail : incoming;
+    assign refill_banks = tail_valid ? (16'd1 << tail[11:8]) : incoming_banks;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count <= 2'd0;
+        head_valid <= 1'b0;
+        tail_valid <= 1'b0;
       end else begin
-        count <= count + {1'b0, push} - {1'b0, pop};
+        head_valid <= tail_valid || (head_valid && lane_req_valid[lane])
+                   || (!granted[lane] && (head_valid || lane_req_valid[lane]));
+        tail_valid <= (tail_valid && !granted[lane])
+                   || (head_valid && !tail_valid && lane_req_valid[lane] && !granted[lane]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pop) begin
-        head <= (push && count == 2'd1) ? incoming : tail;
-      end else if (push && count == 2'd0) begin
-        head <= incoming;
+      if (!head_valid || granted[lane]) begin
+        head <= refill;
+        head_banks <= refill_banks;
       end
-      if (push && count == 2'd1 && !pop) begin
+      if (!tail_valid) begin
         tail <= incoming;
       end
     end
@@ -73,8 +85,8 @@ module read_crossbar #(
     // a lane holds two credits, so its slot never takes a third request
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin
-        assert (!(lane_req_valid[lane] && count == 2'd2));
-        assert (count != 2'd3);
+        assert (!(lane_req_valid[lane] && tail_valid));
+        assert (!(tail_valid && !head_valid));
       end
     end
 `endif
@@ -87,16 +99,15 @@ module read_crossbar #(
     logic [LANES-1:0] request;
     logic [LANES-1:0] above_last;
     logic [LANES-1:0] masked;
-    logic [LANES-1:0] pick;
     logic [7:0]       addr;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_request
-      assign request[lane] = candidate_valid[lane] && (candidate_bank[lane] == 4'(bank)) && !claim[bank];
+      assign request[lane] = candidate_banks[lane][bank] && !claim[bank];
     end
 
+    // both searches run side by side, the one above the last grant wins
     assign masked = request & above_last;
-    assign pick = (masked != '0) ? masked : request;
-    assign grant[bank] = pick & (~pick + 1'b1);
+    assign grant[bank] = lowest(masked) | (lowest(request) & {LANES{masked == '0}});
 
     // pointer moves past the granted lane
     always_ff @(posedge clk) begin
@@ -173,6 +184,15 @@ module read_crossbar #(
       lane_word_data[32 * lane +: 32] <= bank_read_data[32 * return_bank[2][lane] +: 32];
     end
   end
+
+  function automatic logic [LANES-1:0] lowest(input logic [LANES-1:0] requests);
+    logic [LANES-1:0] below;
+    below[0] = 1'b0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      below[lane] = below[lane - 1] | requests[lane - 1];
+    end
+    lowest = requests & ~below;
+  endfunction
 
   function automatic logic [LANES-1:0] lanes_above(input logic [LANES-1:0] one_hot);
     lanes_above[0] = 1'b0;
