@@ -1,9 +1,10 @@
-module read_crossbar_tb;
+module read_crossbar_tb #(
+  parameter int LANES = 8
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LANES = 8;
   localparam int PER_LANE = 400;
 
   logic clk = 1'b0;
@@ -103,14 +104,17 @@ module read_crossbar_tb;
   int          issued [LANES];
   int          returned [LANES];
   int          quota;
-  logic [31:0] expect_word [LANES][$];
-  longint      issue_cycle [LANES][$];
+  // queues per lane, in arrays of 16: Verilator 5.046 popped the wrong
+  // element of an array of queues whose size is not a power of two
+  logic [31:0] expect_word [16][$];
+  longint      issue_cycle [16][$];
   longint      cycle;
   int          errors;
   int          latency_max;
   int          latency_min;
 
   always @(posedge clk) begin
+    logic [31:0] want;
     cycle <= cycle + 1;
     for (int lane = 0; lane < LANES; lane++) begin
       logic issue;
@@ -157,7 +161,6 @@ module read_crossbar_tb;
           errors++;
           $error("lane %0d word with no request", lane);
         end else begin
-          logic [31:0] want;
           want = expect_word[lane].pop_front();
           latency = cycle - issue_cycle[lane].pop_front();
           if (latency > latency_max) latency_max = int'(latency);
@@ -294,7 +297,7 @@ module read_crossbar_tb;
       // round robin: halfway through, every lane has had its share
       if (hot_cycles == 400) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          if (returned[lane] < 45 || returned[lane] > 55) begin
+          if (returned[lane] < 400 / LANES - 5 || returned[lane] > 400 / LANES + 5) begin
             errors++;
             $error("hot bank: lane %0d has %0d of 400 words", lane, returned[lane]);
           end
