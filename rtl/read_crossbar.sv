@@ -49,7 +49,7 @@ module read_crossbar #(
     // the head bank is also kept decoded, so that the arbiters see a
     // register bit rather than a compare behind the slot state
     assign incoming = {lane_req_bank[4 * lane +: 4], lane_req_addr[8 * lane +: 8]};
-    assign incoming_banks = 16'(lane_req_valid[lane]) << lane_req_bank[4 * lane +: 4];
+    assign incoming_banks = lane_req_valid[lane] ? (16'd1 << lane_req_bank[4 * lane +: 4]) : 16'd0;
     assign candidate_valid[lane] = head_valid || lane_req_valid[lane];
     assign candidate_banks[lane] = head_valid ? head_banks : incoming_banks;
     assign candidate_bank[lane] = head_valid ? head[11:8] : incoming[11:8];
