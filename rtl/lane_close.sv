@@ -30,8 +30,9 @@ module lane_close (
 );
 
   // the four channels and the reciprocal are registered at the close and
-  // enter the multiplier one a cycle, so no select stands before it
-  logic [95:0] held;
+  // enter the multiplier one a cycle, so no select stands before it; a sum
+  // of at most 16 points of weight 1.0 stays within 22 bits with its sign
+  logic [87:0] held;
   logic [2:0]  held_count;
   logic [7:0]  held_info;
   logic [16:0] held_reciprocal;
@@ -48,29 +49,30 @@ module lane_close (
 
   always_ff @(posedge clk) begin
     if (close_start) begin
-      held <= close_zero ? 96'd0 : accumulator;
+      held <= close_zero ? 88'd0 : {accumulator[72 +: 22], accumulator[48 +: 22], accumulator[24 +: 22],
+                                    accumulator[0 +: 22]};
       held_info <= close_info;
       held_reciprocal <= reciprocal_of(close_info[3:2], close_info[1:0]);
     end else begin
-      held <= {24'd0, held[95:24]};
+      held <= {22'd0, held[87:22]};
     end
   end
 
   // scale by the reciprocal of the point count, in three slices
-  logic [23:0] operand;
+  logic [21:0] operand;
   logic [7:0]  operand_info;
   logic [1:0]  operand_channel;
   logic [16:0] reciprocal;
 
-  assign operand = held[23:0];
+  assign operand = held[21:0];
   assign operand_info = held_info;
   assign operand_channel = 2'(3'd4 - held_count);
   assign reciprocal = held_reciprocal;
 
   logic               scale_valid;
-  logic signed [30:0] slice_low;
-  logic signed [30:0] slice_mid;
-  logic signed [29:0] slice_high;
+  logic signed [27:0] slice_low;
+  logic signed [27:0] slice_mid;
+  logic signed [26:0] slice_high;
   logic [1:0]         scale_entry;
   logic [2:0]         scale_byte;
   logic               scale_complete;
@@ -84,16 +86,16 @@ module lane_close (
   end
 
   always_ff @(posedge clk) begin
-    slice_low <= 31'($signed(operand) * $signed({1'b0, reciprocal[5:0]}));
-    slice_mid <= 31'($signed(operand) * $signed({1'b0, reciprocal[11:6]}));
-    slice_high <= 30'($signed(operand) * $signed({1'b0, reciprocal[16:12]}));
+    slice_low <= 28'($signed(operand) * $signed({1'b0, reciprocal[5:0]}));
+    slice_mid <= 28'($signed(operand) * $signed({1'b0, reciprocal[11:6]}));
+    slice_high <= 27'($signed(operand) * $signed({1'b0, reciprocal[16:12]}));
     scale_entry <= operand_info[7:6];
     scale_byte <= {operand_info[5], operand_channel};
     scale_complete <= operand_info[4] && operand_channel == 2'd3;
   end
 
   logic               product_valid;
-  logic signed [41:0] product;
+  logic signed [38:0] product;
   logic [1:0]         product_entry;
   logic [2:0]         product_byte;
   logic               product_complete;
@@ -107,24 +109,24 @@ module lane_close (
   end
 
   always_ff @(posedge clk) begin
-    product <= 42'(slice_low) + (42'(slice_mid) <<< 6) + (42'(slice_high) <<< 12);
+    product <= 39'(slice_low) + (39'(slice_mid) <<< 6) + (39'(slice_high) <<< 12);
     product_entry <= scale_entry;
     product_byte <= scale_byte;
     product_complete <= scale_complete;
   end
 
   // round half to even, saturate to int8
-  logic signed [17:0] quotient;
+  logic signed [14:0] quotient;
   logic [23:0]        remainder;
   logic               round_up;
-  logic signed [17:0] rounded;
+  logic signed [14:0] rounded;
   logic [7:0]         result;
 
-  assign quotient = product[41:24];
+  assign quotient = product[38:24];
   assign remainder = product[23:0];
   assign round_up = remainder[23] && ((remainder[22:0] != 23'd0) || quotient[0]);
-  assign rounded = quotient + 18'(round_up);
-  assign result = (rounded > 18'sd127) ? 8'h7f : (rounded < -18'sd128) ? 8'h80 : rounded[7:0];
+  assign rounded = quotient + 15'(round_up);
+  assign result = (rounded > 15'sd127) ? 8'h7f : (rounded < -15'sd128) ? 8'h80 : rounded[7:0];
 
   assign close_busy = (held_count != 3'd0) || scale_valid || product_valid;
 
@@ -214,6 +216,10 @@ module lane_close (
       reset_seen <= 1'b1;
     end else if (reset_seen) begin
       assert (!(close_start && held_count > 3'd1));
+      for (int channel = 0; channel < 4; channel++) begin
+        assert (!close_start || close_zero
+                || accumulator[24 * channel + 21 +: 3] == {3{accumulator[24 * channel + 21]}});
+      end
       assert (!(alloc && !entry_free));
     end
   end

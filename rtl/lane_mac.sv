@@ -67,7 +67,7 @@ module lane_mac (
   logic [31:0] word_q;
   logic [18:0] weight_q;
   logic        product_valid;
-  logic [16:0] product [4];
+  logic [15:0] product [4];
   logic        product_first;
   logic        product_close;
   logic [7:0]  product_info;
@@ -94,7 +94,7 @@ module lane_mac (
 
     always_ff @(posedge clk) begin
       if (word_q_valid) begin
-        product[channel] <= 17'($signed(word_q[8 * channel +: 8]) * $signed({1'b0, weight_q[18:10]}));
+        product[channel] <= 16'($signed(word_q[8 * channel +: 8]) * $signed({1'b0, weight_q[18:10]}));
       end
     end
 

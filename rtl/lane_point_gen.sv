@@ -68,7 +68,7 @@ module lane_point_gen (
   logic [16:0] geometry_sub_h;
   logic [16:0] geometry_sub_w;
 
-  roi_geometry #(.LEVEL_FROM_AREA(1'b0)) u_geometry (
+  roi_geometry #(.LEVEL_FROM_AREA(1'b0), .HELD_INPUT(1'b1)) u_geometry (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (launch),

@@ -1,7 +1,8 @@
 // five-cycle pipeline: out_valid follows in_valid by five clocks, one box a
 // cycle, no stall
 module roi_geometry #(
-  parameter bit LEVEL_FROM_AREA = 1'b1
+  parameter bit LEVEL_FROM_AREA = 1'b1,
+  parameter bit HELD_INPUT = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -58,10 +59,22 @@ module roi_geometry #(
   always_ff @(posedge clk) begin
     s1_width <= width_small ? 16'd16 : width_diff[15:0];
     s1_height <= height_small ? 16'd16 : height_diff[15:0];
-    s1_x1 <= in_box[15:0];
-    s1_y1 <= in_box[31:16];
-    s1_pooled <= in_pooled;
-    s1_level <= in_level;
+  end
+
+  // where the box stays on the inputs until the results are taken (the
+  // lane), the fields that only travel along are read from the inputs
+  if (HELD_INPUT) begin : gen_held_1
+    assign s1_x1 = in_box[15:0];
+    assign s1_y1 = in_box[31:16];
+    assign s1_pooled = in_pooled;
+    assign s1_level = in_level;
+  end else begin : gen_staged_1
+    always_ff @(posedge clk) begin
+      s1_x1 <= in_box[15:0];
+      s1_y1 <= in_box[31:16];
+      s1_pooled <= in_pooled;
+      s1_level <= in_level;
+    end
   end
 
   // stage 2: size times the reciprocal of 7, area halves
@@ -79,12 +92,24 @@ module roi_geometry #(
   always_ff @(posedge clk) begin
     s2_height_scaled <= 30'(s1_height * 14'd9363);
     s2_width_scaled <= 30'(s1_width * 14'd9363);
-    s2_height <= s1_height;
-    s2_width <= s1_width;
-    s2_x1 <= s1_x1;
-    s2_y1 <= s1_y1;
-    s2_pooled <= s1_pooled;
-    s2_level <= s1_level;
+  end
+
+  if (HELD_INPUT) begin : gen_held_2
+    assign s2_height = s1_height;
+    assign s2_width = s1_width;
+    assign s2_x1 = s1_x1;
+    assign s2_y1 = s1_y1;
+    assign s2_pooled = s1_pooled;
+    assign s2_level = s1_level;
+  end else begin : gen_staged_2
+    always_ff @(posedge clk) begin
+      s2_height <= s1_height;
+      s2_width <= s1_width;
+      s2_x1 <= s1_x1;
+      s2_y1 <= s1_y1;
+      s2_pooled <= s1_pooled;
+      s2_level <= s1_level;
+    end
   end
 
   if (LEVEL_FROM_AREA) begin : gen_area
@@ -119,9 +144,24 @@ module roi_geometry #(
   always_ff @(posedge clk) begin
     s3_height_scaled <= height_scaled[30:14];
     s3_width_scaled <= width_scaled[30:14];
-    s3_x1 <= s2_x1;
-    s3_y1 <= s2_y1;
-    s3_level <= LEVEL_FROM_AREA ? area_level : s2_level;
+  end
+
+  if (HELD_INPUT) begin : gen_held_3
+    assign s3_x1 = s2_x1;
+    assign s3_y1 = s2_y1;
+  end else begin : gen_staged_3
+    always_ff @(posedge clk) begin
+      s3_x1 <= s2_x1;
+      s3_y1 <= s2_y1;
+    end
+  end
+
+  if (HELD_INPUT && !LEVEL_FROM_AREA) begin : gen_held_level
+    assign s3_level = s2_level;
+  end else begin : gen_staged_level
+    always_ff @(posedge clk) begin
+      s3_level <= LEVEL_FROM_AREA ? area_level : s2_level;
+    end
   end
 
   // stage 4: bin size, grid and origin after the level shift
@@ -177,22 +217,42 @@ module roi_geometry #(
     s4_bin_w <= bin_w;
     s4_grid_h <= grid_of(bin_h);
     s4_grid_w <= grid_of(bin_w);
-    s4_fy1 <= fy1;
-    s4_fx1 <= fx1;
-    s4_level <= s3_level;
+  end
+
+  if (HELD_INPUT) begin : gen_held_4
+    assign s4_fy1 = fy1;
+    assign s4_fx1 = fx1;
+    assign s4_level = s3_level;
+  end else begin : gen_staged_4
+    always_ff @(posedge clk) begin
+      s4_fy1 <= fy1;
+      s4_fx1 <= fx1;
+      s4_level <= s3_level;
+    end
   end
 
   // stage 5: sample step
   always_ff @(posedge clk) begin
     out_sub_h <= step_of(s4_bin_h, s4_grid_h);
     out_sub_w <= step_of(s4_bin_w, s4_grid_w);
-    out_bin_h <= s4_bin_h;
-    out_bin_w <= s4_bin_w;
-    out_grid_h <= s4_grid_h;
-    out_grid_w <= s4_grid_w;
     out_fy1 <= s4_fy1;
     out_fx1 <= s4_fx1;
-    out_level <= s4_level;
+  end
+
+  if (HELD_INPUT) begin : gen_held_5
+    assign out_bin_h = s4_bin_h;
+    assign out_bin_w = s4_bin_w;
+    assign out_grid_h = s4_grid_h;
+    assign out_grid_w = s4_grid_w;
+    assign out_level = s4_level;
+  end else begin : gen_staged_5
+    always_ff @(posedge clk) begin
+      out_bin_h <= s4_bin_h;
+      out_bin_w <= s4_bin_w;
+      out_grid_h <= s4_grid_h;
+      out_grid_w <= s4_grid_w;
+      out_level <= s4_level;
+    end
   end
 
   // ceil(bin / 512), from 1 to 4
