@@ -9,7 +9,6 @@ module bank_array (
   output logic [511:0] read_data
 );
 
-`ifndef SYNTHESIS
   // rst_n is random at the first edges, until the reset pin has passed its
   // synchronizer, so the checks start once rst_n has been seen low
   logic reset_seen = 1'b0;
@@ -19,7 +18,6 @@ module bank_array (
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   for (genvar bank = 0; bank < 16; bank++) begin : gen_bank
     logic       enable_q;
@@ -52,13 +50,11 @@ module bank_array (
       .rd_out  (read_data[32 * bank +: 32])
     );
 
-`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin
         assert (!(read_valid[bank] && write_enable[bank]));
       end
     end
-`endif
   end
 
 endmodule

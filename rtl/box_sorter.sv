@@ -394,8 +394,18 @@ module box_sorter (
     end
   end
 
+  // rst_n is random at the first edges, until the reset pin has passed its
+  // synchronizer, so the checks start once rst_n has been seen low
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(rd_req && !sorted));
       assert (!(in_fire && (fetch_valid || serve_valid)));
     end

@@ -117,7 +117,6 @@ module fill_unit (
     bank_window <= write_window;
   end
 
-`ifndef SYNTHESIS
   // rst_n is random at the first edges, until the reset pin has passed its
   // synchronizer, so the checks start once rst_n has been seen low
   logic reset_seen = 1'b0;
@@ -129,6 +128,5 @@ module fill_unit (
       assert (!(row == 5'd31 && {1'b0, quad} == head_quads - 5'd1));
     end
   end
-`endif
 
 endmodule

@@ -206,7 +206,6 @@ module lane_close (
 
   assign busy = (entry_count != 2'd0) || close_busy;
 
-`ifndef SYNTHESIS
   // rst_n is random at the first edges, until the reset pin has passed its
   // synchronizer, so the checks start once rst_n has been seen low
   logic reset_seen = 1'b0;
@@ -223,7 +222,6 @@ module lane_close (
       assert (!(alloc && !entry_free));
     end
   end
-`endif
 
   // round(65536 / count) for grids of 1 to 4 by 1 to 4 points
   function automatic logic [16:0] reciprocal_of(input logic [1:0] last_row, input logic [1:0] last_col);

@@ -223,7 +223,6 @@ module lane_mac (
   assign busy = (outstanding != 3'd0) || !weight_empty || word_q_valid || product_valid || close_start
              || record_valid_q[0];
 
-`ifndef SYNTHESIS
   // rst_n is random at the first edges, until the reset pin has passed its
   // synchronizer, so the checks start once rst_n has been seen low
   logic reset_seen = 1'b0;
@@ -240,6 +239,5 @@ module lane_mac (
       assert (!(inject_valid && (product_valid || close_start)));
     end
   end
-`endif
 
 endmodule

@@ -459,7 +459,6 @@ module lane_point_gen (
   assign busy = slot_valid || launched || prepared || item_valid || corner_valid || weight_a_valid || weight_b_valid
               || weight_c_valid;
 
-`ifndef SYNTHESIS
   // rst_n is random at the first edges, until the reset pin has passed its
   // synchronizer, so the checks start once rst_n has been seen low
   logic reset_seen = 1'b0;
@@ -472,7 +471,6 @@ module lane_point_gen (
       assert (!(credits == 2'd2 && credit));
     end
   end
-`endif
 
   function automatic logic [21:0] multiple(input logic [16:0] step, input logic [1:0] count);
     multiple = (count[0] ? {5'd0, step} : 22'd0) + (count[1] ? {4'd0, step, 1'b0} : 22'd0);

@@ -23,7 +23,6 @@ module read_crossbar #(
   logic [7:0]         candidate_addr [LANES];
   logic [LANES-1:0]   granted;
 
-`ifndef SYNTHESIS
   // rst_n is random at the first edges, until the reset pin has passed its
   // synchronizer, so the checks start once rst_n has been seen low
   logic reset_seen = 1'b0;
@@ -33,7 +32,6 @@ module read_crossbar #(
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_slot
     logic        head_valid;
@@ -81,7 +79,6 @@ module read_crossbar #(
       end
     end
 
-`ifndef SYNTHESIS
     // a lane holds two credits, so its slot never takes a third request
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin
@@ -89,7 +86,6 @@ module read_crossbar #(
         assert (!(tail_valid && !head_valid));
       end
     end
-`endif
   end
 
   // bank arbiters, round robin over the lanes; a bank being filled grants none

@@ -208,8 +208,18 @@ module result_unit #(
 
   assign stream_done_out = current_out;
 
+  // rst_n is random at the first edges, until the reset pin has passed its
+  // synchronizer, so the checks start once rst_n has been seen low
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(streaming && write_valid[current_out]));
       assert (!(stream_valid && stream_ready && stream_count == 8'd0));
     end

@@ -49,7 +49,6 @@ module sync_fifo #(
     end
   end
 
-`ifndef SYNTHESIS
   // rst_n is random at the first edges, until the reset pin has passed its
   // synchronizer, so the checks start once rst_n has been seen low
   logic reset_seen = 1'b0;
@@ -62,7 +61,6 @@ module sync_fifo #(
       assert (!(pop && empty));
     end
   end
-`endif
 
   function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
     if (index == INDEX_WIDTH'(DEPTH - 1)) begin

@@ -872,8 +872,18 @@ module work_scheduler #(
     end
   end
 
+  // rst_n is random at the first edges, until the reset pin has passed its
+  // synchronizer, so the checks start once rst_n has been seen low
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int buffer = 0; buffer < 2; buffer++) begin
         assert (7'(reads_returned[buffer]) <= window_reads_left[buffer]);
         assert (7'(items_returned[buffer]) <= out_items_left[buffer]);
