@@ -78,17 +78,6 @@ module anvil_rae #(
     .sync_n    (core_rst_n)
   );
 
-  // the core reset also gates the AXI4-Lite readies, so its pin copy is released on aclk
-  logic core_pin_axi_n;
-
-  reset_sync #(.SYNC_COPY(1'b0)) u_core_reset_axi (
-    .clk       (aclk),
-    .rst_pin_n (rst_n),
-    .test_mode (test_mode),
-    .pin_n     (core_pin_axi_n),
-    .sync_n    ()
-  );
-
   reset_sync u_axi_reset (
     .clk       (aclk),
     .rst_pin_n (aresetn),
@@ -115,7 +104,6 @@ module anvil_rae #(
     .aclk               (aclk),
     .rst_n              (axi_rst_n),
     .axi_pin_n          (axi_pin_n),
-    .core_pin_n         (core_pin_axi_n),
     .core_rst_n         (core_rst_n),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
@@ -153,6 +141,9 @@ module anvil_rae #(
   logic        batch_start;
   logic        batch_end;
   logic        done_pending;
+  logic [2:0]  done_settle;
+
+  localparam logic [2:0] DONE_SETTLE = 3'd7;
   logic        cfg_pooled;
   logic [5:0]  cfg_groups_minus_1;
   logic [43:0] cfg_map_height;
@@ -167,6 +158,7 @@ module anvil_rae #(
       busy <= 1'b0;
       done_pending <= 1'b0;
       done_req <= 1'b0;
+      done_settle <= '0;
     end else begin
       batch_start <= start_take;
       if (!axi_rst_n) begin
@@ -182,12 +174,19 @@ module anvil_rae #(
         busy <= 1'b0;
         done_pending <= 1'b1;
       end
-      // an AXI reset cancels the transfer, which is raised again afterwards
+      // An AXI reset cancels the transfer, which is raised again afterwards. The
+      // acknowledge must hold for DONE_SETTLE cycles before the transfer counts as
+      // done, because the AXI domain runs on for two edges after its reset pin falls
+      // and a DONE set in that window is cleared by the synchronous copy.
       if (!axi_rst_n) begin
         done_req <= 1'b0;
-      end else if (done_req && done_ack) begin
+        done_settle <= '0;
+      end else if (done_req && done_ack && done_settle == DONE_SETTLE) begin
         done_req <= 1'b0;
         done_pending <= 1'b0;
+        done_settle <= '0;
+      end else if (done_req && done_ack) begin
+        done_settle <= done_settle + 3'd1;
       end else if (done_pending && !done_ack) begin
         done_req <= 1'b1;
       end
@@ -219,7 +218,7 @@ module anvil_rae #(
   logic [63:0] sorter_box;
   logic        sorter_last;
 
-  assign box_in_valid = box_valid & box_open & core_pin_n;
+  assign box_in_valid = box_valid & box_open;
   assign box_ready = box_in_ready & box_open & core_pin_n;
   assign box_accept = box_in_valid & box_in_ready;
 
@@ -402,7 +401,7 @@ module anvil_rae #(
     .in_ready  (request_ready),
     .in_data   ({request_level, request_row, request_col, request_rows, request_quads, request_group}),
     .out_valid (request_out_valid),
-    .out_ready (fill_req_ready & core_pin_n),
+    .out_ready (fill_req_ready),
     .out_data  ({fill_req_level, fill_req_row, fill_req_col, fill_req_rows, fill_req_quads, fill_req_group})
   );
 
@@ -418,8 +417,8 @@ module anvil_rae #(
   logic [127:0] beat_data;
   logic         beat_last;
 
-  assign request_accept = fill_req_valid & fill_req_ready;
-  assign fill_in_valid = fill_valid & fill_open & core_pin_n;
+  assign request_accept = request_out_valid & fill_req_ready;
+  assign fill_in_valid = fill_valid & fill_open;
   assign fill_ready = fill_in_ready & fill_open & core_pin_n;
   assign burst_end = fill_in_valid & fill_in_ready & fill_last;
   assign fill_open = (fill_outstanding != 2'd0);
@@ -607,11 +606,11 @@ module anvil_rae #(
     .in_ready  (result_ready),
     .in_data   ({result_last, result_keep, result_box, result_group, result_bin, result_data}),
     .out_valid (result_out_valid),
-    .out_ready (res_ready & core_pin_n),
+    .out_ready (res_ready),
     .out_data  ({res_last, res_keep, res_box, res_group, res_bin, res_data})
   );
 
-  assign batch_end = res_valid & res_ready & res_last;
+  assign batch_end = result_out_valid & res_ready & res_last;
 
   // batch counters, cleared when a start is taken
   logic       counting;
@@ -655,8 +654,18 @@ module anvil_rae #(
     end
   endfunction
 
+  // core_rst_n is random at the first edges, until the reset pin has passed its
+  // synchronizer, so the checks start once core_rst_n has been seen low
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(batch_end && !busy));
       assert (!(start_take && box_open));
       assert (!(batch_end && lane_busy != '0));

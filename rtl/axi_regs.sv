@@ -2,7 +2,6 @@ module axi_regs (
   input  logic         aclk,
   input  logic         rst_n,
   input  logic         axi_pin_n,
-  input  logic         core_pin_n,
   input  logic         core_rst_n,
 
   input  logic         s_axi_awvalid,
@@ -84,15 +83,16 @@ module axi_regs (
 
   assign running = rst_n & core_rst_n;
 
-  // handshakes see the gated pins so that no transfer is taken while a reset holds them low
-  assign s_axi_awready = aw_ready_reg & axi_pin_n & core_pin_n;
-  assign s_axi_wready = w_ready_reg & axi_pin_n & core_pin_n;
-  assign s_axi_arready = ar_ready_reg & axi_pin_n & core_pin_n;
+  // The asynchronous reset only gates the pins. The handshakes use the registers, since
+  // the domain's own flops are cleared two edges later by the synchronous copy.
+  assign s_axi_awready = aw_ready_reg & axi_pin_n;
+  assign s_axi_wready = w_ready_reg & axi_pin_n;
+  assign s_axi_arready = ar_ready_reg & axi_pin_n;
   assign s_axi_bvalid = b_valid_reg & axi_pin_n;
   assign s_axi_rvalid = r_valid_reg & axi_pin_n;
-  assign aw_fire = s_axi_awvalid & s_axi_awready;
-  assign w_fire = s_axi_wvalid & s_axi_wready;
-  assign ar_fire = s_axi_arvalid & s_axi_arready;
+  assign aw_fire = s_axi_awvalid & aw_ready_reg;
+  assign w_fire = s_axi_wvalid & w_ready_reg;
+  assign ar_fire = s_axi_arvalid & ar_ready_reg;
 
   // write address and data holding
   assign write_fire = aw_held & w_held & ~b_valid_reg & ~start_wait;
@@ -174,7 +174,7 @@ module axi_regs (
       b_valid_reg <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else begin
-      if (s_axi_bvalid && s_axi_bready) begin
+      if (b_valid_reg && s_axi_bready) begin
         b_valid_reg <= 1'b0;
       end
       if (start_wait) begin
@@ -271,7 +271,7 @@ module axi_regs (
       if (ar_fire) begin
         ar_word <= s_axi_araddr[11:2];
       end
-      if (s_axi_rvalid && s_axi_rready) begin
+      if (r_valid_reg && s_axi_rready) begin
         r_valid_reg <= 1'b0;
       end
       if (read_fire) begin
