@@ -2,9 +2,9 @@ include = "signoff/anvil_rae.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/anvil_rae.v"
-def = "build/final/anvil_rae.def"
-gds = "build/final/anvil_rae.gds"
+synth = "build/flow/results/1_synth.v"
+def = "build/flow/results/8_final.def"
+gds = "build/flow/results/anvil_rae.gds"
 
 [limits]
 size_ratio = 0.75

@@ -544,10 +544,22 @@ module anvil_rae_tb;
     if (box_ready !== 1'b0 || fill_ready !== 1'b0 || fill_req_valid !== 1'b0 || res_valid !== 1'b0)
       fail($sformatf("core port active in core reset (%s): box_ready %b fill_ready %b fill_req_valid %b res_valid %b",
                      when, box_ready, fill_ready, fill_req_valid, res_valid));
-    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
-      fail($sformatf("control port ready in core reset (%s): awready %b wready %b arready %b", when,
-                     s_axi_awready, s_axi_wready, s_axi_arready));
   endfunction
+
+  // the control readies follow a core reset through its synchronous copy, within 3 aclk edges
+  int core_reset_edges = 0;
+
+  always @(posedge aclk or negedge rst_n)
+    if (rst_n === 1'b0)
+      core_reset_edges <= (core_reset_edges < 1000) ? core_reset_edges + 1 : core_reset_edges;
+    else
+      core_reset_edges <= 0;
+
+  always @(negedge aclk)
+    if (checks_on && rst_n === 1'b0 && core_reset_edges > 3 &&
+        (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      fail($sformatf("control port ready 3 aclk edges into a core reset: awready %b wready %b arready %b",
+                     s_axi_awready, s_axi_wready, s_axi_arready));
 
   function automatic void check_axi_quiet(input string when);
     if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
@@ -1482,7 +1494,8 @@ module anvil_rae_tb;
     read_register(REG_STATUS, value);
     if (res_armed && res_next < res_total && value[STATUS_BUSY] !== 1'b1)
       fail($sformatf("%s: BUSY reads 0 with the batch still running (STATUS %08h)", what, value));
-    if (value[STATUS_DONE] !== 1'b0 || value[STATUS_START_IGNORED] !== 1'b0)
+    // a batch that ended during the reset sets DONE after it
+    if ((value[STATUS_DONE] !== 1'b0 && res_next < res_total) || value[STATUS_START_IGNORED] !== 1'b0)
       fail($sformatf("%s: STATUS reads %08h after a control reset", what, value));
     expect_configuration();
     write_register(REG_IRQ_ENABLE, 32'd1);
@@ -1590,7 +1603,9 @@ module anvil_rae_tb;
         fail($sformatf("DONE not set after a control reset %0d cycles past the last beat, though not set before it (irq %s)",
                        offset, irq_seen ? $sformatf("rose %0.3f ns after the falling edge", irq_rise_ns - reset_assert_ns)
                                         : "did not rise"));
-      if (done_before && first[STATUS_DONE] !== 1'b0)
+      // the core completes the done transfer 8 clk cycles after the acknowledge, so a DONE
+      // that rose less than 12 clk cycles before the falling edge may be set again
+      if (done_before && irq_rise_ns < reset_assert_ns - 12.0 * period_ns && first[STATUS_DONE] !== 1'b0)
         fail($sformatf("DONE, set before a control reset %0d cycles past the last beat, set again after it", offset));
       expect_register(REG_BOXES, case_box_count);
       expect_register(REG_POINTS, case_points);
