@@ -506,8 +506,11 @@ block, so a transfer cut by a core reset is dropped on both sides.
      - effect
    * - ``rst_n`` alone
      - From the falling edge, ``box_ready``, ``fill_req_valid``,
-       ``fill_ready`` and ``res_valid`` are low, and so are
-       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``. The running
+       ``fill_ready`` and ``res_valid`` are low. ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready`` fall within 3 ``aclk`` edges,
+       because the core reset reaches the AXI4-Lite domain only through its
+       synchronous copy. An access accepted in those edges completes, and a
+       START among them gets SLVERR. The running
        batch ends and all of its state is cleared: boxes, order, passes,
        lanes, retry slots, fill jobs and output buffers. CYCLES, POINTS and
        BOXES read 0 and BUSY reads 0. A START waiting for the core is
@@ -522,7 +525,10 @@ block, so a transfer cut by a core reset is dropped on both sides.
        in the slave are dropped and ``irq`` falls within 4 ``aclk`` cycles. A
        running batch goes on with its copy of the configuration and BUSY
        still reads 1 after the reset. A batch that ends during the reset, or
-       whose DONE was not yet set, sets DONE after the reset. A START waiting
+       whose DONE was not yet set, sets DONE after the reset. The done
+       transfer completes 8 ``clk`` cycles after the AXI4-Lite side has set
+       DONE, so a DONE set less than 12 ``clk`` cycles before the falling edge
+       may be set again after the reset. A START waiting
        for the core is cancelled: if the core had already taken it, the batch
        runs, otherwise no batch starts, and BUSY shows which.
    * - both
