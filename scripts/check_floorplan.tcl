@@ -189,52 +189,18 @@ proc clock_port {net} {
   }
   return ""
 }
-# The loads of a net behind the buffers and inverters that repair put in, as
-# {pin name} pairs.
-proc loads_through_buffers {net} {
-  set found {}
-  set nets [list $net]
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
-        } else {
-          lappend found [list $iterm [[$iterm getMTerm] getName]]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-# The port that drives a net through buffers and inverters.
-proc source_port {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return "" }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
 
 # The ports that a net reaches through buffers and inverters.
 proc reached_ports {net} {
   set ports {}
   set nets [list $net]
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend next [[$inst findITerm Y] getNet] }
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { lappend next [[$inst findITerm Y] getNet] }
       }
     }
     set nets $next
@@ -242,43 +208,58 @@ proc reached_ports {net} {
   return $ports
 }
 
+# The port or cell that drives a net, through the buffers and inverters that
+# repair put in.
+proc source_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# chains traced back from each scan input, then forward from the ports
+set gate_master [[ord::get_db] findMaster $scan_output_gate]
+set following [dict create]
+set gate_source [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]]} {
+    set net [[$inst findITerm SI] getNet]
+    if {$net ne "NULL"} { dict set following [source_of $net] $inst }
+  } elseif {$master eq $gate_master} {
+    set output_ports [reached_ports [[$inst findITerm Y] getNet]]
+    set enable [source_of [[$inst findITerm B] getNet]]
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL" && $enable eq "scan_en"} {
+      foreach port $output_ports { dict set gate_source $port [source_of $net] }
+    }
+  }
+}
 set stitched 0
 set chain_faults {}
 set lengths {}
 for {set chain 0} {$chain < $scan_core_chains + 1} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    lappend chain_faults "$chain:no input"
-    continue
-  }
-  set net [$port getNet]
+  set at "scan_in\[$chain\]"
   set length 0
   set domains {}
-  while 1 {
-    set next ""
-    foreach load [loads_through_buffers $net] {
-      if {[lindex $load 1] eq "SI"} { set next [[lindex $load 0] getInst] }
-    }
-    if {$next eq ""} break
+  set last ""
+  while {[dict exists $following $at] && $length <= 100000} {
+    set last [dict get $following $at]
     incr length
-    dict set domains [clock_port [[$next findITerm CLK] getNet]] 1
-    set last $next
-    set net [[$next findITerm QN] getNet]
-    if {$net eq "NULL" || $length > 100000} break
+    dict set domains [clock_port [[$last findITerm CLK] getNet]] 1
+    set at $last
   }
   incr stitched $length
   lappend lengths $length
   set expected [expr {$chain == $scan_axi_chain ? "aclk" : "clk"}]
   if {[dict keys $domains] ne [list $expected]} { lappend chain_faults "$chain:clocks [dict keys $domains]" }
   if {$length > $scan_max_chain_length} { lappend chain_faults "$chain:$length flops" }
-  set gate ""
-  if {$net ne "NULL"} {
-    foreach load [loads_through_buffers $net] {
-      set inst [[lindex $load 0] getInst]
-      if {[$inst getMaster] eq [[ord::get_db] findMaster $scan_output_gate]} { set gate $inst }
-    }
-  }
-  if {$gate eq "" || [source_port [[$gate findITerm B] getNet]] ne "scan_en" || "scan_out\[$chain\]" ni [reached_ports [[$gate findITerm Y] getNet]]} {
+  set port "scan_out\[$chain\]"
+  if {$last eq "" || ![dict exists $gate_source $port] || [dict get $gate_source $port] ne $last} {
     lappend chain_faults "$chain:output not gated by scan_en"
   }
 }
