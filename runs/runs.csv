@@ -1,0 +1,8 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+001-grid-bringup,b3009ca,place,,,,,,
+002-first-synthesis,b3009ca,place,-159.9,-15200.8,-13.3,,,27064
+003-axi-tree-delay,da2f6ad,cts,-225.5,-677.9,5.0,,,
+004-first-route,fe0ef99,eco,-176.8,-486.2,-0.4,0,0,
+005-early-constraints,2568961,place,-30.4,-319.7,-13.5,,,25253
+006-routed-gds,ad50d3f,gds,13.6,0.0,5.2,0,0,27308
+007-scan-trace,ae2cf55,gds,14.0,0.0,4.0,0,0,26125
