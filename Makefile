@@ -110,3 +110,4 @@ early: $(RESULTS_DIR)/4_place.odb
 
 clean:
 	rm -rf $(BUILD)
+include checks.mk

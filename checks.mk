@@ -1,0 +1,76 @@
+CHECKS := $(BUILD)/checks
+ROUTE_MODES := func constraints/func.sdc shift constraints/shift.sdc
+ROUTE_LOGS := $(LOGS)/route.log $(LOGS)/eco.log
+ROUTE_INPUTS = CHECK_SPEF=$(RESULTS_DIR)/8_final.spef CHECK_ROUTE_LOGS="$(ROUTE_LOGS)"
+
+.PHONY: check-vt check-vt-bad check-overflow check-overflow-bad check-route check-route-bad ci ci-signoff
+
+# The checks run on four threads. Private, so that a flow stage built on
+# their behalf keeps its own count.
+check-vt check-vt-bad check-route check-route-bad: private LAYOUT_THREADS := 4
+
+# $(call expect_rejection,TARGET,COMMAND,LOG,ITEMS): the command must fail,
+# and fail each of the items.
+expect_rejection = if $(2); then echo "$(1): the check passed a bad input"; exit 1; fi; \
+  for item in $(4); do \
+    grep -q "^FAIL *$$item:" $(3) || { echo "$(1): $$item was not failed"; exit 1; }; \
+  done; \
+  echo "$(1): rejected as expected"
+
+# threshold flavours of the final cells
+check-vt: $(RESULTS_DIR)/8_final.odb
+	CHECK_DESIGN=$< $(call layout_script,scripts/check_vt.tcl,$(LOGS)/check_vt.log)
+
+check-vt-bad:
+	@mkdir -p $(LOGS)
+	@$(call expect_rejection,$@,CHECK_PENDING=/dev/null CHECK_DESIGN=tests/cases/slvt_heavy.def $(call layout_script,scripts/check_vt.tcl,$(LOGS)/check_vt_bad.log),$(LOGS)/check_vt_bad.log,slvt_share)
+
+# global-route overflow, from the route stage's log
+check-overflow: $(RESULTS_DIR)/6_route.odb
+	scripts/check_overflow $(LOGS)/route.log | tee $(LOGS)/check_overflow.log
+
+check-overflow-bad: $(RESULTS_DIR)/6_route.odb
+	tests/cases/congest_route_log.tcl $(LOGS)/route.log $(CHECKS)/congested_route.log
+	@$(call expect_rejection,$@,CHECK_PENDING=/dev/null scripts/check_overflow $(CHECKS)/congested_route.log > $(LOGS)/check_overflow_bad.log,$(LOGS)/check_overflow_bad.log,overflow)
+
+# gate on the routed flow
+check-route: $(RESULTS_DIR)/8_final.odb
+	CHECK_DESIGN=$< $(ROUTE_INPUTS) CHECK_DRC_REPORT=$(REPORTS_DIR)/route_drc.rpt CHECK_MODES="$(ROUTE_MODES)" \
+	  $(call layout_script,scripts/check_route.tcl,$(LOGS)/check_route.log)
+
+check-route-bad: $(RESULTS_DIR)/8_final.odb
+	BREAK_INPUT=$< BREAK_OUTPUT=$(CHECKS) $(call layout_script,tests/cases/break_route.tcl,$(LOGS)/break_route.log)
+	@$(call expect_rejection,$@,CHECK_PENDING=/dev/null CHECK_DESIGN=$(CHECKS)/broken_route.odb $(ROUTE_INPUTS) \
+	  CHECK_DRC_REPORT=$(CHECKS)/broken_route_drc.rpt CHECK_MODES="func tests/cases/tight_clock.sdc" \
+	  $(call layout_script,scripts/check_route.tcl,$(LOGS)/check_route_bad.log),$(LOGS)/check_route_bad.log, \
+	  macros supply routed router_drc unmatched/func unconstrained/func \
+	  slack/setup/func/SS slack/hold/func/SS slack/setup/func/FF slack/hold/func/FF)
+
+# continuous integration
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,mutants
+
+# Every step runs, so that one failure does not hide the next. The equiv
+# target belongs to the verification make include and may not exist yet.
+CI_STEPS := ci-signoff eco check-route check-route-bad check-overflow check-overflow-bad \
+  check-vt check-vt-bad check check-bad early equiv
+CI_RECORD := build/ci/steps.txt
+
+ci:
+	@mkdir -p $(dir $(CI_RECORD))
+	@rm -f $(CI_RECORD)
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if [ $$step = equiv ] && { $(MAKE) -q equiv > /dev/null 2>&1; [ $$? -eq 2 ]; }; then \
+	    result="absent: equivalence not checked"; \
+	  elif $(MAKE) --no-print-directory $$step; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed=1; \
+	  fi; \
+	  echo "$$step $$(( $$(date +%s) - start )) $$result" >> $(CI_RECORD); \
+	done; \
+	echo "step seconds result"; cat $(CI_RECORD); \
+	awk '{ total += $$2 } END { printf "total %d s (%.1f min)\n", total, total / 60 }' $(CI_RECORD); \
+	exit $$failed
