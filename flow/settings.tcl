@@ -27,6 +27,7 @@ set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
 
 # placement
 set place_density 0.66
+set port_buffer BUFx2_ASAP7_75t_L
 set signal_layers M2-M7
 set clock_layers M4-M7
 
