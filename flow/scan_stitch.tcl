@@ -37,7 +37,7 @@ proc driving_register {net} {
 
 # flops by clock domain, in bands across the core
 # Each band is walked in the opposite direction to the one before, and the
-# resulting path is cut into chains of equal length.
+# resulting path is cut into chains whose lengths differ by one at most.
 set domain_flops [dict create clk {} aclk {}]
 set domain_of [dict create]
 foreach inst [$block getInsts] {
@@ -72,9 +72,11 @@ set core_path [lmap entry [lsort -command {apply {{a b} {
   if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
   return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1]}]
 }}} [dict get $domain_flops clk]] { lindex $entry 2 }]
-set length [expr {int(ceil([llength $core_path] / double($scan_core_chains)))}]
+set core_flops [llength $core_path]
 for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
-  lappend chains [lrange $core_path [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set first [expr {$chain * $core_flops / $scan_core_chains}]
+  set next [expr {($chain + 1) * $core_flops / $scan_core_chains}]
+  lappend chains [lrange $core_path $first [expr {$next - 1}]]
 }
 lappend chains [lmap entry [lsort -command {apply {{a b} {
   if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
@@ -85,6 +87,9 @@ set gate_master [[ord::get_db] findMaster $scan_output_gate]
 set chain 0
 foreach flops $chains {
   if {![llength $flops]} { error "scan: chain $chain is empty" }
+  if {[llength $flops] > $scan_max_chain_length} {
+    error "scan: chain $chain holds [llength $flops] flops, over the limit of $scan_max_chain_length"
+  }
 
   # move a safe flop to the end
   set last [expr {[llength $flops] - 1}]

@@ -35,7 +35,7 @@ set clock_layers M4-M7
 set scan_core_chains 15
 set scan_axi_chain 15
 set scan_band_height 10.8
-set scan_max_chain_length 1100
+set scan_max_chain_length 1500
 set scan_output_gate AND2x2_ASAP7_75t_L
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 

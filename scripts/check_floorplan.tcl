@@ -257,7 +257,7 @@ for {set chain 0} {$chain < $scan_core_chains + 1} {incr chain} {
   lappend lengths $length
   set expected [expr {$chain == $scan_axi_chain ? "aclk" : "clk"}]
   if {[dict keys $domains] ne [list $expected]} { lappend chain_faults "$chain:clocks [dict keys $domains]" }
-  if {$length > $scan_max_chain_length} { lappend chain_faults "$chain:$length flops" }
+  if {$length > $scan_max_chain_length} { lappend chain_faults "$chain:$length flops over $scan_max_chain_length" }
   set port "scan_out\[$chain\]"
   if {$last eq "" || ![dict exists $gate_source $port] || [dict get $gate_source $port] ne $last} {
     lappend chain_faults "$chain:output not gated by scan_en"
@@ -271,7 +271,7 @@ foreach inst [$block getInsts] {
   if {[string match DFFHQN* $name]} { lappend plain_flops [$inst getName] }
 }
 result scan_chains [expr {![llength $chain_faults] && $stitched == $scan_flops && $scan_flops > 0 && ![llength $plain_flops]}] \
-  "lengths $lengths, $stitched of $scan_flops scan flops stitched, [llength $plain_flops] plain flops, faults [lrange $chain_faults 0 8]"
+  "lengths $lengths against a limit of $scan_max_chain_length, $stitched of $scan_flops scan flops stitched, [llength $plain_flops] plain flops, faults [lrange $chain_faults 0 8]"
 set direct [llength [$scan_enable getITerms]]
 result scan_enable_buffered [expr {$direct > 0 && $direct <= 64}] "scan_en drives $direct pins directly"
 
