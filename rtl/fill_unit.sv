@@ -70,8 +70,10 @@ module fill_unit (
   // the four banks of this beat, withheld from the lanes this cycle
   always_comb begin
     claim = '0;
-    if (accept) begin
-      claim[4 * group +: 4] = 4'b1111;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (accept && group == 2'(quarter)) begin
+        claim[4 * quarter +: 4] = 4'b1111;
+      end
     end
   end
 
