@@ -1,5 +1,7 @@
 include = "signoff/anvil_rae.limits.toml"
 design = "design.json"
+# aclk is divided from clk outside the block, rising edges aligned
+related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
 synth = "build/flow/results/1_synth.v"
@@ -34,3 +36,21 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.14]
+output_ns = [0.0, 0.14]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rresp"]
+reason = "every read answers OKAY, and an unmapped address reads 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot", "s_axi_wstrb"]
+reason = "registers are 32-bit and word aligned, every write is a whole word, and the protection type is not decoded"
