@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Later changes
 to the architecture were reviewed in the same way. Every finding below was
 shown with a failing case, and the plan was changed where the table says so.
-Rows R1 to R10 come from the review of the plan, rows C1 to C3 are the
+Rows R1 to R10 come from the review of the plan, rows C1 to C6 are the
 architecture changes made after it, and rows S1 to S4 come from the review
 of those changes.
 
@@ -169,8 +169,9 @@ runs, not here.
        falls is never acknowledged, so its write response never comes and
        the bus hangs.
      - high
-     - The AXI4-Lite readies are held low during either reset, and a START
-       cancelled by a core reset gets SLVERR.
+     - The AXI4-Lite readies are held low during either reset, from the
+       falling edge for an AXI4-Lite reset and within 3 ``aclk`` edges for a
+       core reset (C4), and a START cancelled by a core reset gets SLVERR.
      - ``test=reset_core`` (core reset in each cycle of a start transfer,
        an access across the reset).
    * - S3
@@ -183,7 +184,8 @@ runs, not here.
        and the other domain samples only that copy (C3).
      - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``, each
        reset in each cycle of a transfer between the clocks. Clock-domain
-       crossing check at sign-off (planned).
+       crossing check at sign-off (run ``signoff-1`` found the pins gated by
+       the asynchronous copy still read by handshake flops, fixed by C4).
    * - S4
      - (1200, 1200, 1260, 1260) on a 1024-pixel image lies wholly off its
        256-pixel P2 map. Clipped to the map, its footprint has no rows, so
@@ -194,3 +196,39 @@ runs, not here.
        row and one quad. Every point of such a box is zeroed and its bins
        are 0.
      - ``test=degenerate`` (case ``offmap``).
+   * - C4
+     - The skid buffers and the AXI4-Lite handshakes read the pins after
+       their gating by the asynchronous reset, so a falling reset pin reached
+       flops of both domains unsynchronized (sign-off ``crossings``). Gating
+       the AXI4-Lite readies with the core reset at once cannot be made safe:
+       the slave would take or miss an address in a different cycle from the
+       master. A DONE set in the two edges after the AXI4-Lite reset pin fell
+       was cleared by the synchronous copy and lost (``test=reset_axi``).
+     - change
+     - The asynchronous reset gates only the pins of its own domain. The
+       handshakes read the registers behind the pins. A core reset reaches
+       the AXI4-Lite readies through its synchronous copy, within 3 ``aclk``
+       edges, and a START taken in that window gets SLVERR. The core ends a
+       done transfer only after the acknowledge has held for 8 ``clk``
+       cycles, so an AXI4-Lite reset in that window leaves DONE to be set
+       again.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``.
+       Sign-off ``crossings``.
+   * - C5
+     - The first synthesis at 8 lanes gave 111,038 cells against the planned
+       80,000. The lane came out at about 9,000 to 11,000 cells against 6,500,
+       and the box sorter at about 12,000 against 6,000, because its two
+       256-entry order tables are flops.
+     - change
+     - ``LANES`` is 7, the count nearest 80,000 cells in the range 7 to 10.
+       The sustained workload still needs at least 1.2 points a cycle.
+     - ``test=workload`` (``FIGURE point_rate``). Synthesis cell count in
+       the run records.
+   * - C6
+     - With about 22,500 flops, 16 chains of at most 1,100 flops cannot hold
+       the design.
+     - change
+     - 16 chains of at most 1,500 flops, chain 15 for the ``aclk`` domain.
+       Shift time grows to 1,500 cycles of 5 ns a pattern.
+     - Floorplan and scan check (``make check``). Scan shift simulation
+       (``make scan-sim``).
