@@ -2,6 +2,7 @@ DESIGN := anvil_rae
 BUILD := build/flow
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
+VIEWS := $(BUILD)/views
 export RESULTS_DIR := $(BUILD)/results
 export REPORTS_DIR := $(BUILD)/reports
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -31,8 +32,8 @@ INPUTS_eco := $(RESULTS_DIR)/6_route.odb flow/eco.tcl $(FLOW_COMMON)
 INPUTS_finish := $(RESULTS_DIR)/7_eco.odb flow/finish.tcl $(FLOW_COMMON)
 INPUTS_gds := $(RESULTS_DIR)/8_final.def flow/merge_gds.py
 
-.PHONY: all synth floorplan pdn place cts route eco finish gds check check-bad early clean FORCE
-all: gds
+.PHONY: all synth floorplan pdn place cts route eco finish gds views check check-bad early clean FORCE
+all: gds views
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -43,6 +44,7 @@ route: $(RESULTS_DIR)/6_route.odb
 eco: $(RESULTS_DIR)/7_eco.odb
 finish: $(RESULTS_DIR)/8_final.odb
 gds: $(RESULTS_DIR)/$(DESIGN).gds
+views: $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _slow.lib _slow.sdc _fast.lib _fast.sdc)
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that
 # hash changes, so a stage runs again when the content of an input changed and
@@ -87,11 +89,33 @@ $(RESULTS_DIR)/7_eco.odb: $(STAMPS)/eco.sum
 $(RESULTS_DIR)/8_final.odb: $(STAMPS)/finish.sum
 	$(call run_stage,finish,$(RESULTS_DIR)/7_eco.odb)
 
-$(RESULTS_DIR)/8_final.def: $(RESULTS_DIR)/8_final.odb
+$(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.v $(RESULTS_DIR)/8_final.spef: $(RESULTS_DIR)/8_final.odb
 
 $(RESULTS_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sum
 	klayout -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) \
 	  -rd def_file=$(RESULTS_DIR)/8_final.def -rd out=$@ 2>&1 | tee $(LOGS)/gds.log
+
+# hand-off views
+$(VIEWS)/$(DESIGN).gds: $(RESULTS_DIR)/$(DESIGN).gds
+$(VIEWS)/$(DESIGN).v: $(RESULTS_DIR)/8_final.v
+$(VIEWS)/$(DESIGN).spef: $(RESULTS_DIR)/8_final.spef
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef:
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: $(RESULTS_DIR)/8_final.odb flow/abstract.tcl flow/settings.tcl
+	VIEWS_DIR=$(VIEWS) $(call layout_script,flow/abstract.tcl,$(LOGS)/abstract.log)
+
+# The timing models are written from a copy of the functional constraints
+# without the driving cells, which the models would count into every arc.
+$(BUILD)/view_inputs/func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef \
+    $(BUILD)/view_inputs/func.sdc flow/views.tcl
+	VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_SDC=$(BUILD)/view_inputs/func.sdc \
+	  $(call layout_script,flow/views.tcl,$(LOGS)/views_$*.log)
 
 # floorplan and scan targets on the placed design
 check: $(RESULTS_DIR)/4_place.odb
