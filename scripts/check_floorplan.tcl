@@ -222,7 +222,9 @@ proc source_of {net} {
 }
 
 # chains traced back from each scan input, then forward from the ports
-set gate_master [[ord::get_db] findMaster $scan_output_gate]
+# Repair may size an output gate or change its threshold flavour, so any cell
+# of the same function counts.
+regexp {^(.+?)x\d} $scan_output_gate -> gate_function
 set following [dict create]
 set gate_source [dict create]
 foreach inst [$block getInsts] {
@@ -230,7 +232,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [$master getName]]} {
     set net [[$inst findITerm SI] getNet]
     if {$net ne "NULL"} { dict set following [source_of $net] $inst }
-  } elseif {$master eq $gate_master} {
+  } elseif {[string match ${gate_function}x* [$master getName]]} {
     set output_ports [reached_ports [[$inst findITerm Y] getNet]]
     set enable [source_of [[$inst findITerm B] getNet]]
     set net [[$inst findITerm A] getNet]
