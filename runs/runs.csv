@@ -6,3 +6,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 005-early-constraints,2568961,place,-30.4,-319.7,-13.5,,,25253
 006-routed-gds,ad50d3f,gds,13.6,0.0,5.2,0,0,27308
 007-scan-trace,ae2cf55,gds,14.0,0.0,4.0,0,0,26125
+008-port-buffers-views,a77ccea,gds,6.2,0.0,3.5,0,0,26279
