@@ -62,7 +62,7 @@ ci:
 	@failed=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if [ $$step = equiv ] && { $(MAKE) -q equiv > /dev/null 2>&1; [ $$? -eq 2 ]; }; then \
+	  if [ $$step = equiv ] && ! { $(MAKE) -pRrq : 2> /dev/null || true; } | grep -q '^equiv:'; then \
 	    result="absent: equivalence not checked"; \
 	  elif $(MAKE) --no-print-directory $$step; then \
 	    result=pass; \
