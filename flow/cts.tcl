@@ -14,9 +14,14 @@ foreach inst [$block getInsts] {
 
 # clock tree
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew -max_sink_slew $clock_max_sink_slew
 
-# SRAM clocks onto the nearest ungated leaf net of their clock
+# SRAM clocks beside the nearest ungated leaf buffers
+# Each SRAM gets a buffer of its own, fed from the input of a leaf buffer and
+# placed beside it, so that it is clocked with that leaf's registers. Hung on
+# the leaf nets themselves, up to four banks shared one net, and its long wire
+# gave their pins and that leaf's registers over 100 ps of slew at typical.
 proc gated {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[llength [$net getBTerms]]} { return 0 }
@@ -30,6 +35,13 @@ proc gated {net} {
   }
   return 1
 }
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+set dbu [$block getDefUnits]
 set leaves {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
@@ -37,23 +49,31 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [dict exists $leaves $net]} continue
   dict set leaves $net [gated $net]
 }
+set used_leaves {}
 foreach {inst root} $sram_clocks {
   lassign [[$inst findITerm clk] getAvgXY] found x y
   set best ""
   set best_distance 1e30
   dict for {net is_gated} $leaves {
-    if {$is_gated} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      lassign [[$iterm getInst] getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+    if {$is_gated || [dict exists $used_leaves $net]} continue
+    set driver [leaf_driver $net]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
   }
-  [$inst findITerm clk] connect $best
+  dict set used_leaves $best 1
+  set driver [leaf_driver $best]
+  [$inst findITerm clk] connect [[$driver findITerm A] getNet]
+  lassign [$driver getLocation] leaf_x leaf_y
+  set stem [regsub -all {\W} [$inst getName] _]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
+    -location [list [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]] \
+    -buffer_name ${stem}_clock -net_name ${stem}_clock
+  puts [format "cts: %s clocked beside %s, %.1f um away" [$inst getName] [$driver getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # port budgets from the built tree

@@ -43,6 +43,9 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
+set clock_max_slew 40
+set clock_max_sink_slew 50
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set aclk_delay_buffer BUFx4_ASAP7_75t_L
 set aclk_delay_step 12
 set hold_margin 5
