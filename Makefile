@@ -32,8 +32,8 @@ INPUTS_eco := $(RESULTS_DIR)/6_route.odb flow/eco.tcl $(FLOW_COMMON)
 INPUTS_finish := $(RESULTS_DIR)/7_eco.odb flow/finish.tcl $(FLOW_COMMON)
 INPUTS_gds := $(RESULTS_DIR)/8_final.def flow/merge_gds.py
 
-.PHONY: all synth floorplan pdn place cts route eco finish gds views check check-bad early clean FORCE
-all: gds views
+.PHONY: all synth floorplan pdn place cts route eco finish gds views clocks check check-bad early clean FORCE
+all: gds views clocks
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -116,6 +116,17 @@ $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.odb $(
     $(BUILD)/view_inputs/func.sdc flow/views.tcl
 	VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_SDC=$(BUILD)/view_inputs/func.sdc \
 	  $(call layout_script,flow/views.tcl,$(LOGS)/views_$*.log)
+
+# clock pin slew at the typical corner and port register arrivals at the slow
+# and fast ones, each corner in a session of its own
+CLOCK_CORNERS := typical slow fast
+clocks: $(addprefix $(REPORTS_DIR)/clocks_,$(addsuffix .rpt,$(CLOCK_CORNERS)))
+
+$(REPORTS_DIR)/clocks_%.rpt: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef flow/clocks.tcl \
+    flow/port_registers.tcl flow/settings.tcl constraints/func.sdc
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	CLOCKS_DESIGN=$(RESULTS_DIR)/8_final.odb CLOCKS_SPEF=$(RESULTS_DIR)/8_final.spef CLOCKS_CORNER=$* CLOCKS_REPORT=$@ \
+	  $(call layout_script,flow/clocks.tcl,$(LOGS)/clocks_$*.log)
 
 # floorplan and scan targets on the placed design
 check: $(RESULTS_DIR)/4_place.odb

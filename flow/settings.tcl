@@ -51,6 +51,11 @@ set aclk_delay_step 12
 set hold_margin 5
 set setup_margin 0
 
+# clock checks on the final layout
+set clock_slew_target 45
+set clock_slew_limit 60
+set port_skew_share 0.05
+
 # finish
 set filler_cells {}
 foreach flavour {L SL} {
