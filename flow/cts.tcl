@@ -99,6 +99,72 @@ puts [format "cts: %d buffers ahead of the AXI4-Lite tree, %.1f ps left between 
 source flow/constraints.tcl
 estimate_parasitics -placement
 
+# port registers onto leaves near the mean arrival
+# Port budgets count from the mean arrival of each clock, so a register on a
+# port path that sits on a late or early leaf eats into its port's budget.
+# Such a register moves to the nearby leaf of its clock whose registers are
+# closest to the mean, at most a few to a leaf.
+source flow/port_registers.tcl
+# Arrivals are the slow corner's late ones, against their own mean.
+set leaf_arrivals {}
+set sums {}
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_property [get_property $pin instance] is_macro]} continue
+  set clock [get_full_name $clocks]
+  set arrival [get_property $pin arrival_max_rise]
+  dict lappend sums $clock $arrival
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || ![dict exists $leaves $net] || [dict get $leaves $net]} continue
+  dict lappend leaf_arrivals $net $clock $arrival
+}
+set means {}
+dict for {clock arrivals} $sums {
+  dict set means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set leaf_offsets {}
+dict for {net entries} $leaf_arrivals {
+  set clock [lindex $entries 0]
+  set total 0.0
+  foreach {_ arrival} $entries { set total [expr {$total + $arrival}] }
+  lassign [[leaf_driver $net] getLocation] leaf_x leaf_y
+  dict set leaf_offsets $net [list $clock [expr {$total / ([llength $entries] / 2) - [dict get $means $clock]}] $leaf_x $leaf_y]
+}
+set moved 0
+set kept 0
+set added {}
+foreach pin [port_registers] {
+  set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+  if {![dict exists $means $clock]} continue
+  set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+  if {abs($offset) <= $port_skew_aim} continue
+  set name [get_full_name [get_property $pin instance]]
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_offset $offset
+  dict for {net entry} $leaf_offsets {
+    lassign $entry leaf_clock leaf_offset leaf_x leaf_y
+    if {$leaf_clock ne $clock || abs($leaf_offset) >= abs($best_offset)} continue
+    if {[dict exists $added $net] && [dict get $added $net] >= $port_leaf_additions} continue
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $port_leaf_reach * $dbu} continue
+    set best $net
+    set best_offset $leaf_offset
+  }
+  if {$best eq ""} {
+    incr kept
+    puts [format "cts: %s at %+.1f ps from the mean, no leaf nearer the mean within reach" $name $offset]
+    continue
+  }
+  set iterm [$inst findITerm [get_property $pin name]]
+  $iterm disconnect
+  $iterm connect $best
+  dict incr added $best
+  incr moved
+}
+estimate_parasitics -placement
+puts "cts: $moved port registers moved to other leaves, $kept left where they were"
+
 # timing repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -46,6 +46,9 @@ set clock_max_skew 30
 set clock_max_slew 40
 set clock_max_sink_slew 50
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set port_skew_aim 20
+set port_leaf_reach 25
+set port_leaf_additions 4
 set aclk_delay_buffer BUFx4_ASAP7_75t_L
 set aclk_delay_step 12
 set hold_margin 5
