@@ -1,9 +1,10 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
-001-grid-bringup,b3009ca,place,,,,,,
-002-first-synthesis,b3009ca,place,-159.9,-15200.8,-13.3,,,27064
-003-axi-tree-delay,da2f6ad,cts,-225.5,-677.9,5.0,,,
-004-first-route,fe0ef99,eco,-176.8,-486.2,-0.4,0,0,
-005-early-constraints,2568961,place,-30.4,-319.7,-13.5,,,25253
-006-routed-gds,ad50d3f,gds,13.6,0.0,5.2,0,0,27308
-007-scan-trace,ae2cf55,gds,14.0,0.0,4.0,0,0,26125
-008-port-buffers-views,a77ccea,gds,6.2,0.0,3.5,0,0,26279
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,clock_slew_tt_ps,port_skew_ss_ps,port_skew_ff_ps
+001-grid-bringup,b3009ca,place,,,,,,,,,
+002-first-synthesis,b3009ca,place,-159.9,-15200.8,-13.3,,,27064,,,
+003-axi-tree-delay,da2f6ad,cts,-225.5,-677.9,5.0,,,,,,
+004-first-route,fe0ef99,eco,-176.8,-486.2,-0.4,0,0,,,,
+005-early-constraints,2568961,place,-30.4,-319.7,-13.5,,,25253,,,
+006-routed-gds,ad50d3f,gds,13.6,0.0,5.2,0,0,27308,,,
+007-scan-trace,ae2cf55,gds,14.0,0.0,4.0,0,0,26125,,,
+008-port-buffers-views,a77ccea,gds,6.2,0.0,3.5,0,0,26279,115.5,43.1,18.2
+009-sram-clock-buffers,a3848e6,gds,10.8,0.0,4.8,0,0,26104,46.7,11.3,6.8
