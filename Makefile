@@ -146,3 +146,4 @@ early: $(RESULTS_DIR)/4_place.odb
 clean:
 	rm -rf $(BUILD)
 include checks.mk
+include signoff.mk
