@@ -13,7 +13,7 @@ ports and registers.
 Ports
 =====
 
-The top module is ``anvil_rae`` with the parameter ``LANES`` (default 8,
+The top module is ``anvil_rae`` with the parameter ``LANES`` (default 7,
 range 7 to 10), which changes no port.
 
 .. list-table::

@@ -70,11 +70,14 @@ Units
      -
      -
 
-The total is about 80,000 cells before scan and clock-tree buffers, two
-thirds of it in the lanes. ``LANES`` is 8 as planned. It may be set from 7 to
-10 after the first synthesis, to come nearest 80,000 cells, because fewer than
-7 lanes miss the point-rate target (see Throughput). The lane array of the
-floorplan follows ``LANES``.
+The plan was about 80,000 cells before scan and clock-tree buffers, two
+thirds of it in the lanes, with ``LANES`` between 7 and 10 after the first
+synthesis, whichever came nearest 80,000 cells, because fewer than 7 lanes
+miss the point-rate target (see Throughput). The first synthesis gave
+111,038 cells at 8 lanes, so ``LANES`` is 7. At 7 lanes synthesis gives
+92,710 cells and 22,508 registers: each lane about 8,600 cells, the box
+sorter about 12,000 (its two order tables are flops) and the crossbar about
+5,500 (run 008).
 
 Batch operation
 ===============
@@ -401,7 +404,7 @@ Every flop is a scan flop except the asynchronous-reset flops of the two
 asynchronous reset. ``test_mode`` drives both reset outputs straight from the
 reset pins. Clock gates are ICG cells behind ``clock_gate``, with the test
 enable tied to ``scan_en``. Scan is inserted in layout as 16 chains of at
-most 1,100 flops: chain 15 holds the ``axi_clk`` domain and chains 0 to 14
+most 1,500 flops: chain 15 holds the ``axi_clk`` domain and chains 0 to 14
 the core domain, so no chain crosses a clock. The scan outputs pass through
 an AND with ``scan_en`` and are constant in ``func``.
 
@@ -507,11 +510,16 @@ Outline
 -------
 
 The macro area is 16 x 8.36 x 42 + 3 x 16.72 x 42 = 5,618 + 2,107 =
-7,725 um2. The standard cells take about 11,500 um2 after scan (planned).
-At the starting utilization of 56% over the core less the 30 x 30 um
-keep-out, the core needs (7,725 + 11,500) / 0.56 + 900 = 35,230 um2. The
-planned core is 200 x 176 um (35,200 um2, aspect ratio 1.14:1 against the
-limit of 1.3:1).
+7,725 um2. The plan expected about 11,500 um2 of standard cells after scan
+and a core of 200 x 176 um. The synthesized netlist at 7 lanes, with scan
+flops in place of plain ones, takes 16,285 um2. At the starting utilization
+of 56% over the core less the keep-out, (7,725 + 16,285) / 0.56 + 775 =
+43,650 um2 are needed, where 775 um2 = (30 - 2.16)^2 is the part of the
+keep-out inside the core. The bank row sets the least core width at 197.8 um.
+The frozen core is 209.088 x 209.520 um (43,808 um2, aspect ratio 1.002:1
+against the limit of 1.3:1, 55.8% starting utilization), and the die
+213.408 x 213.840 um. Taps, port buffers, the clock trees and repair bring
+the placed utilization to about 60%.
 
 Placement
 ---------
@@ -526,10 +534,10 @@ Placement
 - Crossbar, arbiters and retry slots: a strip under the middle of the bank
   row. Its wires use M5 to M7 over the macros, whose obstructions reach only
   M4.
-- Lanes: a 4 x 2 array in the middle band, each lane about 50 x 34 um
-  (6,500 cells at about 0.14 um2 per cell and 56% utilization, planned),
-  as near the crossbar centre as the outline allows. A different ``LANES``
-  changes the array.
+- Lanes: the seven lanes are left to the placer in the middle band
+  between the bank row and the output buffers, where timing-driven
+  placement pulls each lane towards the crossbar strip. No fence is
+  drawn.
 - Results: both output buffers at the south edge in the middle, with the
   result unit between them and the ``res_`` pins.
 - Boxes and control: the box list at the west edge with the sorter,
@@ -538,8 +546,8 @@ Placement
 - Macros are placed in R0, MX, MY or R180, so their M4 pins stay on
   horizontal tracks.
 
-The vertical budget is 42 um of banks, about 12 um of crossbar strip, 68 um
-of lanes and 42 um of output buffers, 164 um of 176 um (planned).
+The vertical budget is 42 um of banks, about 12 um of crossbar strip,
+about 113 um for the lanes and 42 um of output buffers, 209.5 um in all.
 
 Pins
 ----
