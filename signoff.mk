@@ -5,7 +5,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all
 	signoff run signoff/$(DESIGN).toml -j 8
-	$(MAKE) scan-sim xcheck equiv check check-vt check-overflow check-route check-port-skew
+	$(MAKE) scan-sim xcheck equiv check check-vt check-overflow check-route clocks
 
 # the same run, writing its figures to runs/signoff.csv
 signoff-record:
