@@ -114,6 +114,12 @@ def case_straddle():
     return model.Config(7, 4, MAPS_1024), boxes
 
 
+def case_straddle14():
+    # grids of 3 rows, so a block ends on the last of three samples, and a second block from bin row 11
+    boxes = [box(412.41, 344.54, 423.56, 501.04), box(255.75, 69.97, 394.21, 387.12)]
+    return model.Config(14, 1, MAPS_1024), boxes
+
+
 def mixed_case(seed, pooled):
     rng = random.Random(seed)
     image_height = rng.randrange(300, 1000)
@@ -142,6 +148,7 @@ CASES = [
     ("pooled14", case_pooled14),
     ("offmap", case_offmap),
     ("straddle", case_straddle),
+    ("straddle14", case_straddle14),
     ("mixed7", case_mixed7),
     ("mixed14", case_mixed14),
 ]

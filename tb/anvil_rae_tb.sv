@@ -2044,6 +2044,7 @@ module anvil_rae_tb;
       "pooled14": begin
         run_case("pooled14");
         $display("FIGURE pooled14_point_rate %0.4f", batch_point_rate());
+        run_case("straddle14");
       end
       "straddle": begin
         fill_gap_pct = 15;
