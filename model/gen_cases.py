@@ -120,6 +120,13 @@ def case_straddle14():
     return model.Config(14, 1, MAPS_1024), boxes
 
 
+def case_wide_bins():
+    # the first bin of each row is wider than a window and has a grid of 1 x 4 points
+    maps = [(512, 512), (256, 256), (128, 128), (128, 128)]
+    boxes = [box(1600, 0, 4095, 3)]
+    return model.Config(7, 1, maps), boxes
+
+
 def mixed_case(seed, pooled):
     rng = random.Random(seed)
     image_height = rng.randrange(300, 1000)
@@ -149,6 +156,7 @@ CASES = [
     ("offmap", case_offmap),
     ("straddle", case_straddle),
     ("straddle14", case_straddle14),
+    ("wide_bins", case_wide_bins),
     ("mixed7", case_mixed7),
     ("mixed14", case_mixed14),
 ]

@@ -2030,6 +2030,7 @@ module anvil_rae_tb;
       "oversize": begin
         random_traffic();
         run_case("oversize");
+        run_case("wide_bins");
       end
       "degenerate": begin
         random_traffic();
