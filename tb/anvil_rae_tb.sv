@@ -2013,6 +2013,17 @@ module anvil_rae_tb;
     finish_batch();
   endtask
 
+  // with test_mode high the reset pins drive the reset outputs directly, so both resets and a batch behave as usual
+  task automatic test_mode_batch();
+    test_mode = 1'b1;
+    settle(4);
+    pulse_resets(1'b1, 1'b1);
+    note("both resets with test_mode high");
+    after_both_resets("both resets with test_mode high");
+    run_case("smoke");
+    test_mode = 1'b0;
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": begin
@@ -2041,6 +2052,7 @@ module anvil_rae_tb;
         run_case("sparse");
         $display("FIGURE sparse_cycles_per_pass %0.1f",
                  real'(batch_last_result - batch_first_fill + 1) / real'(batch_fill_requests));
+        test_mode_batch();
       end
       "pooled14": begin
         run_case("pooled14");
