@@ -54,3 +54,8 @@ reason = "every read answers OKAY, and an unmapped address reads 0"
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot", "s_axi_wstrb"]
 reason = "registers are 32-bit and word aligned, every write is a whole word, and the protection type is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register holds these write data bits: CONFIG ends at bit 13 and the map registers at bit 26"
