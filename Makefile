@@ -147,3 +147,4 @@ clean:
 	rm -rf $(BUILD)
 include checks.mk
 include signoff.mk
+include tools/verify.mk
