@@ -9,3 +9,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,clock_slew_tt_ps,po
 008-port-buffers-views,a77ccea,gds,6.2,0.0,3.5,0,0,26279,115.5,43.1,18.2
 009-sram-clock-buffers,a3848e6,gds,10.8,0.0,4.8,0,0,26104,46.7,11.3,6.8
 010-signoff-first,ad50d3f,signoff,19.7,0.0,4.6,0,0,27308,135.3,56.9,
+011-signoff-second,1135b56,signoff,14.5,0.0,4.9,0,0,26104,27.7,12.0,
