@@ -50,3 +50,15 @@ Figures through the SRAMs rest on their typical-only timing views and are
 estimates. ``runs/signoff.csv`` holds this run's recorded figures.
 Not run: the faults check has no ``[[fault]]`` entry, and antenna is not
 applicable on ASAP7.
+
+RTL freeze
+----------
+
+With this run the RTL is frozen at commit b841086: the bench passes all
+twelve runs on it, coverage is above 90% of lines and branches, mutants pass,
+and the final netlist is proved equal to it. The outline is frozen with it
+(commit of ``flow/settings.tcl``): core 209.088 x 209.520 um (43,808 um2),
+die 213.408 x 213.840 um (45,635 um2), 55.8% starting utilization over the
+core less the keep-out. A floorplan rerun from the frozen outline gave the
+same core. Later RTL changes need a reason from a report, a review or a
+failing test.
