@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 160000
+cells = 80000
 
 [limits]
 ir_drop_pct = 3
@@ -84,3 +84,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_point_rate"
 min = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 45636

@@ -8,9 +8,6 @@ synth = "build/flow/results/1_synth.v"
 def = "build/flow/results/8_final.def"
 gds = "build/flow/results/anvil_rae.gds"
 
-[limits]
-size_ratio = 0.75
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
