@@ -57,9 +57,8 @@ xcheck-bad:
 
 # equivalence of the final netlist with the RTL
 # The job is tools/equiv.yaml. control_rule is off because there are two
-# clocks. golden_x is dont_care because the reference reads past the ends of
-# arrays of 3 and 6 entries, which gives x; under golden_x free the proof did
-# not end within 400 s.
+# clocks. golden_x is free, so the netlist must agree whatever value an x of
+# the reference holds; no RTL read leaves its array.
 EQUIV_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
     SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
