@@ -232,3 +232,14 @@ runs, not here.
        Shift time grows to 1,500 cycles of 5 ns a pattern.
      - Floorplan and scan check (``make check``). Scan shift simulation
        (``make scan-sim``).
+   * - C7
+     - The lane count of C5 rested on the model's table, which gives 1.17
+       points a cycle at 6 lanes. The testbench measured 1.443 at 7 lanes
+       against the table's 1.32, and 1.301 at 6 lanes (82,248 cells).
+     - change
+     - ``LANES`` is 6, the count nearest 80,000 synthesized cells among
+       those whose measured sustained-workload rate reaches 1.2. Five lanes
+       give 1.129. The outline was derived again at 56% starting
+       utilization.
+     - Run 012 (bench ``test=workload`` and ``test=pooled14`` and synthesis
+       at 5, 6 and 7 lanes). ``test=workload`` at sign-off.

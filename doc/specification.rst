@@ -47,7 +47,7 @@ Units
      - 1,000
    * - ``read_crossbar``
      - retry slots, sixteen round-robin arbiters over the lanes, 16-to-8
-       return crossbar, 32 bits
+       return crossbar to the lanes, 32 bits
      -
      - 6,500
    * - ``roi_lane`` x ``LANES``
@@ -71,13 +71,13 @@ Units
      -
 
 The plan was about 80,000 cells before scan and clock-tree buffers, two
-thirds of it in the lanes, with ``LANES`` between 7 and 10 after the first
-synthesis, whichever came nearest 80,000 cells, because fewer than 7 lanes
-miss the point-rate target (see Throughput). The first synthesis gave
-111,038 cells at 8 lanes, so ``LANES`` is 7. At 7 lanes synthesis gives
-92,710 cells and 22,508 registers: each lane about 8,600 cells, the box
-sorter about 12,000 (its two order tables are flops) and the crossbar about
-5,500 (run 008).
+thirds of it in the lanes. ``LANES`` is the count nearest 80,000
+synthesized cells among those whose measured point rate on the sustained
+workload reaches 1.2 (see Throughput). The first synthesis gave 111,038
+cells at 8 lanes. Run 012 measured 5, 6 and 7 lanes in the testbench, and
+``LANES`` is 6: synthesis gives 82,693 cells and 20,647 registers, each lane
+about 9,000 cells with its share of the crossbar, and the box sorter about
+12,000 (its two order tables are flops).
 
 Batch operation
 ===============
@@ -460,8 +460,23 @@ lanes  peak   after conflicts  with held requests with fill (40%)
 10     2.50   1.90             1.77               1.71
 ====== ====== ================ ================== ==================
 
-The target is 1.2 points a cycle on the sustained workload, fill included,
-so at least 7 lanes are needed and 6 miss it. The sustained workload is a
+The model is an estimate for uniform traffic. The testbench measures the
+rate of the design itself, and the measured rate sets the lane count (run
+012):
+
+====== ========== ================= ================= ==========
+lanes  model      measured          measured          cells
+       (40% fill) workload          pooled 14
+====== ========== ================= ================= ==========
+5      1.01       1.129             1.009             73,821
+6      1.17       1.301             1.156             82,248
+7      1.32       1.443             1.282             92,691
+====== ========== ================= ================= ==========
+
+The target is 1.2 points a cycle on the sustained workload, fill included.
+Five lanes miss it, and 6 lanes reach it nearest to 80,000 cells. The cell
+counts are those before the index rewrite of the lane's small arrays, which
+added 445 cells at 6 lanes. The sustained workload is a
 batch of 256 proposals drawn as a detector's are (log-uniform sizes from 32
 to 512 pixels, aspect ratios 1:2, 1:1 and 2:1, centres uniform) on a
 1024 x 1024 image, pooled 7. In the reference model it has 274 passes,
@@ -471,7 +486,7 @@ to 512 pixels, aspect ratios 1:2, 1:1 and 2:1, centres uniform) on a
 points per cycle from the first fill beat to the last result beat.
 
 Two limits lie outside the table. With 1 x 1 grids (small boxes at pooled
-14) every point closes a bin, so eight lanes close up to two bins a cycle.
+14) every point closes a bin, so eight lanes would close up to two bins a cycle.
 This equals the streaming limit of the output buffers, so above 8 lanes the
 result port, not the lanes, sets the rate for such boxes.
 Boxes whose points all read the same four pixels put every lane on the same
@@ -511,15 +526,16 @@ Outline
 
 The macro area is 16 x 8.36 x 42 + 3 x 16.72 x 42 = 5,618 + 2,107 =
 7,725 um2. The plan expected about 11,500 um2 of standard cells after scan
-and a core of 200 x 176 um. The synthesized netlist at 7 lanes, with scan
-flops in place of plain ones, takes 16,285 um2. At the starting utilization
-of 56% over the core less the keep-out, (7,725 + 16,285) / 0.56 + 775 =
-43,650 um2 are needed, where 775 um2 = (30 - 2.16)^2 is the part of the
-keep-out inside the core. The bank row sets the least core width at 197.8 um.
-The frozen core is 209.088 x 209.520 um (43,808 um2, aspect ratio 1.002:1
-against the limit of 1.3:1, 55.8% starting utilization), and the die
-213.408 x 213.840 um. Taps, port buffers, the clock trees and repair bring
-the placed utilization to about 60%.
+and a core of 200 x 176 um. The synthesized netlist at 6 lanes, with scan
+flops in place of plain ones, takes 14,696 um2. At the starting utilization
+of 56% over the core less the keep-out, (7,725 + 14,696) / 0.56 + 775 =
+40,813 um2 are needed, where 775 um2 = (30 - 2.16)^2 is the part of the
+keep-out inside the core. The bank row and the keep-out set the least core
+width at 197.8 um, and the square root of the needed area, 202.0 um, is
+wider. The frozen core is 202.176 x 203.040 um (41,050 um2, aspect ratio
+1.004:1 against the limit of 1.3:1, 55.7% starting utilization), and the die
+206.496 x 207.360 um (42,819 um2). Taps, port buffers, the clock trees and
+repair bring the placed utilization to about 60%.
 
 Placement
 ---------
@@ -534,7 +550,7 @@ Placement
 - Crossbar, arbiters and retry slots: a strip under the middle of the bank
   row. Its wires use M5 to M7 over the macros, whose obstructions reach only
   M4.
-- Lanes: the seven lanes are left to the placer in the middle band
+- Lanes: the six lanes are left to the placer in the middle band
   between the bank row and the output buffers, where timing-driven
   placement pulls each lane towards the crossbar strip. No fence is
   drawn.
@@ -547,7 +563,7 @@ Placement
   horizontal tracks.
 
 The vertical budget is 42 um of banks, about 12 um of crossbar strip,
-about 113 um for the lanes and 42 um of output buffers, 209.5 um in all.
+about 107 um for the lanes and 42 um of output buffers, 203.0 um in all.
 
 Pins
 ----

@@ -11,10 +11,10 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# Core width and height in microns, frozen with the RTL at commit b841086: the
-# outline that 56% starting utilization gave for that netlist. Empty, the
+# Core width and height in microns, frozen with the 6-lane RTL of run 012:
+# the outline that 56% starting utilization gave for that netlist. Empty, the
 # floorplan derives the outline from the netlist.
-set core_outline {209.088 209.520}
+set core_outline {202.176 203.040}
 
 # power grid
 set rail_width 0.018

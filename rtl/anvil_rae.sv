@@ -1,5 +1,5 @@
 module anvil_rae #(
-  parameter int LANES = 7
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

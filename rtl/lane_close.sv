@@ -143,14 +143,47 @@ module lane_close (
   logic        head_ready;
   logic        pop;
 
+  // head entry, with index 3 read as entry 2 so that no read leaves the arrays
+  logic [63:0] head_data;
+  logic [6:0]  head_word;
+  logic        head_out;
+  logic        head_pair;
+  logic        head_silent;
+  logic        head_complete;
+
+  always_comb begin
+    if (drain_index[1]) begin
+      head_data = entry_data[2];
+      head_word = entry_word[2];
+      head_out = entry_out[2];
+      head_pair = entry_pair[2];
+      head_silent = entry_silent[2];
+      head_complete = entry_complete[2];
+    end else if (drain_index[0]) begin
+      head_data = entry_data[1];
+      head_word = entry_word[1];
+      head_out = entry_out[1];
+      head_pair = entry_pair[1];
+      head_silent = entry_silent[1];
+      head_complete = entry_complete[1];
+    end else begin
+      head_data = entry_data[0];
+      head_word = entry_word[0];
+      head_out = entry_out[0];
+      head_pair = entry_pair[0];
+      head_silent = entry_silent[0];
+      head_complete = entry_complete[0];
+    end
+  end
+
   assign entry_free = (entry_count != 2'd3);
   assign entry_index = alloc_index;
-  assign head_ready = (entry_count != 2'd0) && entry_complete[drain_index];
-  assign wr_valid = head_ready && !entry_silent[drain_index];
-  assign wr_out = entry_out[drain_index];
-  assign wr_word = entry_word[drain_index];
-  assign wr_data = {entry_pair[drain_index] ? entry_data[drain_index][63:32] : 32'd0, entry_data[drain_index][31:0]};
-  assign pop = head_ready && (entry_silent[drain_index] || wr_ready);
+  assign head_ready = (entry_count != 2'd0) && head_complete;
+  assign wr_valid = head_ready && !head_silent;
+  assign wr_out = head_out;
+  assign wr_word = head_word;
+  assign wr_data = {head_pair ? head_data[63:32] : 32'd0, head_data[31:0]};
+  assign pop = head_ready && (head_silent || wr_ready);
 
   for (genvar index = 0; index < 3; index++) begin : gen_entry
     always_ff @(posedge clk) begin
@@ -199,7 +232,7 @@ module lane_close (
       entry_count <= entry_count + {1'b0, alloc} - {1'b0, pop};
       item_done <= pop;
       if (pop) begin
-        item_done_out <= entry_out[drain_index];
+        item_done_out <= head_out;
       end
     end
   end

@@ -21,11 +21,22 @@ module sync_fifo #(
 
   assign empty = (count == '0);
   assign full = (count == (INDEX_WIDTH + 1)'(DEPTH));
-  assign pop_data = entry[read_index];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= push_data;
+  // indices past the last entry read the last entry, so no read leaves the array
+  always_comb begin
+    pop_data = entry[DEPTH-1];
+    for (int index = 0; index < DEPTH - 1; index++) begin
+      if (read_index == INDEX_WIDTH'(index)) begin
+        pop_data = entry[index];
+      end
+    end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
+    always_ff @(posedge clk) begin
+      if (push && write_index == INDEX_WIDTH'(index)) begin
+        entry[index] <= push_data;
+      end
     end
   end
 
