@@ -48,29 +48,22 @@ check-route-bad: $(RESULTS_DIR)/8_final.odb
 
 # continuous integration
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,mutants,coverage
 
-# Every step runs, so that one failure does not hide the next. The equiv
-# target belongs to the verification make include and may not exist yet.
+# $(call run_steps,STEPS,RECORD): runs every step, so that one failure does
+# not hide the next, prints a summary and fails at the end if any step failed
+run_steps = mkdir -p $(dir $(2)) && rm -f $(2) && failed=0; \
+  for step in $(1); do \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=1; fi; \
+    echo "$$step $$(( $$(date +%s) - start )) $$result" >> $(2); \
+  done; \
+  echo "step seconds result"; cat $(2); \
+  awk '{ total += $$2 } END { printf "total %d s (%.1f min)\n", total, total / 60 }' $(2); \
+  exit $$failed
+
 CI_STEPS := ci-signoff eco check-route check-route-bad check-overflow check-overflow-bad \
   check-vt check-vt-bad check check-bad early equiv
-CI_RECORD := build/ci/steps.txt
 
 ci:
-	@mkdir -p $(dir $(CI_RECORD))
-	@rm -f $(CI_RECORD)
-	@failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if [ $$step = equiv ] && ! { $(MAKE) -pRrq : 2> /dev/null || true; } | grep -q '^equiv:'; then \
-	    result="absent: equivalence not checked"; \
-	  elif $(MAKE) --no-print-directory $$step; then \
-	    result=pass; \
-	  else \
-	    result=FAIL; failed=1; \
-	  fi; \
-	  echo "$$step $$(( $$(date +%s) - start )) $$result" >> $(CI_RECORD); \
-	done; \
-	echo "step seconds result"; cat $(CI_RECORD); \
-	awk '{ total += $$2 } END { printf "total %d s (%.1f min)\n", total, total / 60 }' $(CI_RECORD); \
-	exit $$failed
+	@$(call run_steps,$(CI_STEPS),build/ci/steps.txt)

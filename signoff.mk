@@ -1,15 +1,15 @@
-.PHONY: signoff signoff-record picture
+.PHONY: signoff signoff-run picture
 
 # the whole sign-off from an empty build folder, then the project's own checks
+SIGNOFF_FLAGS :=
+SIGNOFF_STEPS := all signoff-run scan-sim xcheck equiv check check-vt check-overflow check-route clocks
+
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) all
-	signoff run signoff/$(DESIGN).toml -j 8
-	$(MAKE) scan-sim xcheck equiv check check-vt check-overflow check-route clocks
+	@$(call run_steps,$(SIGNOFF_STEPS),build/signoff_steps.txt)
 
-# the same run, writing its figures to runs/signoff.csv
-signoff-record:
-	signoff run signoff/$(DESIGN).toml -j 8 --record
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS)
 
 # layout picture for the README, generated from the final DEF
 picture: $(RESULTS_DIR)/8_final.def
