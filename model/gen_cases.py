@@ -171,6 +171,16 @@ def write_hex(path, words, digits):
             handle.write("%0*x\n" % (digits, word))
 
 
+# level, row, column, rows, quads and group in bits 38:37, 36:27, 26:17, 16:11, 10:6 and 5:0,
+# as the fill request ports are ordered, with bit 39 clear
+def pack_fill_request(level, row, col, rows, quads, group):
+    word = 0
+    for value, width in ((level, 2), (row, 10), (col, 10), (rows, 6), (quads, 5), (group, 6)):
+        assert 0 <= value < 1 << width
+        word = (word << width) | value
+    return word
+
+
 def write_case(name, config, boxes):
     beats, points, passes, _ = model.run(config, boxes, detail=True)
     words = [config.config_register()] + config.map_registers()
@@ -179,6 +189,7 @@ def write_case(name, config, boxes):
     write_hex(base + ".cfg.hex", words, 8)
     write_hex(base + ".box.hex", [model.pack_box(*b) for b in boxes], 16)
     write_hex(base + ".res.hex", [beat.record() for beat in beats], 40)
+    write_hex(base + ".fill.hex", [pack_fill_request(*p.fill_request()) for p in passes], 10)
     fill_beats = sum(p.window[2] * p.window[3] for p in passes)
     return len(passes), len(beats), points, fill_beats
 

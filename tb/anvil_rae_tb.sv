@@ -200,8 +200,10 @@ module anvil_rae_tb;
   logic [31:0] case_config [16];
   logic [63:0] case_boxes [MAX_BOXES];
   logic [159:0] case_results [MAX_BEATS];
+  logic [39:0] case_fills [MAX_FILL_REQUESTS];
   int case_box_count = 0;
   int case_beat_count = 0;
+  int case_fill_count = 0;
   int unsigned case_points = 0;
 
   task automatic load_case(input string name);
@@ -212,9 +214,12 @@ module anvil_rae_tb;
       case_config[i] = 32'hDEAD_BEEF;
     for (int i = 0; i < MAX_BEATS; i++)
       case_results[i] = {5'h1F, 155'd0};
+    for (int i = 0; i < MAX_FILL_REQUESTS; i++)
+      case_fills[i] = '1;
     $readmemh({base, ".cfg.hex"}, case_config);
     $readmemh({base, ".box.hex"}, case_boxes);
     $readmemh({base, ".res.hex"}, case_results);
+    $readmemh({base, ".fill.hex"}, case_fills);
     case_box_count = case_config[5];
     case_beat_count = case_config[6];
     case_points = case_config[7];
@@ -232,8 +237,15 @@ module anvil_rae_tb;
       end
     if (case_beat_count < MAX_BEATS && case_results[case_beat_count][159:155] !== 5'h1F)
       fail($sformatf("case %s: result file is longer than %0d beats", name, case_beat_count));
-    note($sformatf("case %s: %0d boxes, %0d result beats, %0d points, CONFIG %08h", name, case_box_count,
-                   case_beat_count, case_points, case_config[0]));
+
+    // the request list ends at the first word that the file left unwritten
+    case_fill_count = 0;
+    while (case_fill_count < MAX_FILL_REQUESTS && case_fills[case_fill_count][39] === 1'b0)
+      case_fill_count++;
+    if (case_fill_count < 1 || case_fill_count >= MAX_FILL_REQUESTS)
+      fail($sformatf("case %s: fill request count %0d out of range", name, case_fill_count));
+    note($sformatf("case %s: %0d boxes, %0d result beats, %0d points, %0d fill requests, CONFIG %08h", name,
+                   case_box_count, case_beat_count, case_points, case_fill_count, case_config[0]));
   endtask
 
   // configuration of the running batch, as the core copied it
@@ -310,8 +322,33 @@ module anvil_rae_tb;
   fill_request_t fill_queue [$];
   int fill_beat_index = 0;
   int batch_fill_requests = 0;
+  bit fill_list_failed = 1'b0;
   longint batch_fill_beats = 0;
   longint batch_first_fill = -1;
+
+  function automatic string fill_fields(input fill_request_t request);
+    return $sformatf("level %0d row %0d col %0d rows %0d quads %0d group %0d", request.level, request.row,
+                     request.col, request.rows, request.quads, request.group);
+  endfunction
+
+  // accepted requests follow the case list in order, so a batch cut by a core reset has sent a prefix of it
+  function automatic void check_fill_order(input fill_request_t request);
+    fill_request_t expected;
+    if (fill_list_failed)
+      return;
+    if (batch_fill_requests >= case_fill_count) begin
+      fill_list_failed = 1'b1;
+      fail($sformatf("case %s: fill request %0d beyond the %0d of the case: %s", case_name, batch_fill_requests,
+                     case_fill_count, fill_fields(request)));
+      return;
+    end
+    expected = case_fills[batch_fill_requests][38:0];
+    if (request !== expected) begin
+      fill_list_failed = 1'b1;
+      fail($sformatf("case %s fill request %0d\n    expected %s\n    received %s", case_name, batch_fill_requests,
+                     fill_fields(expected), fill_fields(request)));
+    end
+  endfunction
 
   function automatic void check_fill_request(input fill_request_t request);
     int unsigned height;
@@ -344,12 +381,11 @@ module anvil_rae_tb;
                        fill_req_row, fill_req_col));
       else begin
         check_fill_request(request);
+        check_fill_order(request);
         fill_queue.push_back(request);
         batch_fill_requests++;
         if (trace)
-          note($sformatf("fill request %0d: level %0d row %0d col %0d rows %0d quads %0d group %0d",
-                         batch_fill_requests - 1, request.level, request.row, request.col, request.rows,
-                         request.quads, request.group));
+          note($sformatf("fill request %0d: %s", batch_fill_requests - 1, fill_fields(request)));
       end
     end
 
@@ -370,6 +406,8 @@ module anvil_rae_tb;
     end
 
     if (rst_n !== 1'b1) begin
+      if (fill_armed && trace)
+        note($sformatf("core reset after %0d of %0d fill requests", batch_fill_requests, case_fill_count));
       fill_armed = 1'b0;
       fill_flush = 1'b1;
       fill_queue.delete();
@@ -425,6 +463,9 @@ module anvil_rae_tb;
                          beat[135:128]));
         res_next++;
         if (res_next == res_total) begin
+          if (batch_fill_requests < case_fill_count)
+            fail($sformatf("case %s: last result beat after %0d of %0d fill requests", case_name,
+                           batch_fill_requests, case_fill_count));
           batch_last_result = cycle;
           batch_last_result_ns = last_rise_ns;
           results_complete = 1'b1;
@@ -895,6 +936,7 @@ module anvil_rae_tb;
     batch_first_fill = -1;
     batch_last_result = -1;
     batch_fill_requests = 0;
+    fill_list_failed = 1'b0;
     batch_fill_beats = 0;
     res_mismatches = 0;
     box_next = 0;

@@ -26,7 +26,9 @@ package anvil_rae_tb_pkg;
   // case files
   localparam int MAX_BOXES = 256;
   localparam int MAX_BEATS = 16384;
+  localparam int MAX_FILL_REQUESTS = 4096;
 
+  // a line of NAME.fill.hex is this struct in bits [38:0] with bit 39 clear
   typedef struct packed {
     logic [1:0] level;
     logic [9:0] row;
