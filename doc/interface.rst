@@ -13,8 +13,8 @@ ports and registers.
 Ports
 =====
 
-The top module is ``anvil_rae`` with the parameter ``LANES`` (default 7,
-range 7 to 10), which changes no port.
+The top module is ``anvil_rae`` with the parameter ``LANES`` (default 6),
+which changes no port. Run 012 built and tested 5, 6 and 7 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +601,7 @@ Bench case files
 ================
 
 The bench reads its cases from ``tests/cases/``, written by
-``model/gen_cases.py``. A case NAME has three files for ``$readmemh``, one
+``model/gen_cases.py``. A case NAME has four files for ``$readmemh``, one
 hexadecimal value a line. Each file starts with one ``//`` line naming the
 generator and holds no other comment.
 
@@ -622,3 +622,8 @@ generator and holds no other comment.
      - M words of 160 bits in the order the block sends them, each
        {5'b0, ``res_last``, ``res_keep[3:0]``, ``res_box[7:0]``,
        ``res_group[5:0]``, ``res_bin[7:0]``, ``res_data[127:0]``}
+   * - ``NAME.fill.hex``
+     - one word of 40 bits for each pass, in the order of the fill requests,
+       each {1'b0, ``fill_req_level[1:0]``, ``fill_req_row[9:0]``,
+       ``fill_req_col[9:0]``, ``fill_req_rows[5:0]``, ``fill_req_quads[4:0]``,
+       ``fill_req_group[5:0]``}

@@ -56,3 +56,7 @@ reason = "registers are 32-bit and word aligned, every write is a whole word, an
 what = "unread_input"
 names = ["s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "no register holds these write data bits: CONFIG ends at bit 13 and the map registers at bit 26"
+
+[[fault]]
+patch = "tests/faults/fill_window_row_early.patch"
+fails = "bench"
