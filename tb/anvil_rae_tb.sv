@@ -1053,11 +1053,12 @@ module anvil_rae_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
-  // reset pulses land at a fraction of the clk cycle that starts at edge_ns, or of the current cycle
-  task automatic reach_reset_point(input real edge_ns);
+  // reset pulses land at a fraction of the clk cycle that starts at edge_ns, or of the current cycle;
+  // the fraction is random unless given
+  task automatic reach_reset_point(input real edge_ns, input real phase = -1.0);
     real fraction;
     real at_ns;
-    fraction = 0.05 + 0.9 * real'(draw(5) % 1000) / 1000.0;
+    fraction = phase >= 0.0 ? phase : 0.05 + 0.9 * real'(draw(5) % 1000) / 1000.0;
     if (edge_ns < 0.0) begin
       at_ns = last_rise_ns + fraction * period_ns;
       if (at_ns <= $realtime)
@@ -1071,8 +1072,8 @@ module anvil_rae_tb;
     reset_assert_ns = $realtime;
   endtask
 
-  task automatic pulse_resets(input bit core, input bit control, input real edge_ns = -1.0);
-    reach_reset_point(edge_ns);
+  task automatic pulse_resets(input bit core, input bit control, input real edge_ns = -1.0, input real phase = -1.0);
+    reach_reset_point(edge_ns, phase);
     if (core)
       rst_n = 1'b0;
     if (control)
@@ -1811,6 +1812,232 @@ module anvil_rae_tb;
     run_case("mixed14");
   endtask
 
+  // resets at the end of a batch
+
+  // batches from a reset core run without gaps or stalls, so the last result beat and the aclk edge that sets
+  // DONE come a fixed number of clk edges after the START is taken; the two box delays put the last beat on
+  // each clk edge of an aclk cycle
+  int end_box_delay [2] = '{12, 13};
+  int last_beat_edges [2];
+  int done_edges [2];
+  real end_phases [4] = '{0.05, 0.45, 0.55, 0.95};
+  int irq_rises = 0;
+
+  always @(posedge irq)
+    if (checks_on && irq === 1'b1)
+      irq_rises++;
+
+  function automatic bit on_aclk_edge(input real edge_ns);
+    return longint'((edge_ns - low_ns) / period_ns) % 2 == 0;
+  endfunction
+
+  function automatic int edges_between(input real from_ns, input real to_ns);
+    return int'((to_ns - from_ns) / period_ns);
+  endfunction
+
+  // START, with the proposals offered box_delay clk cycles after the slave takes it
+  task automatic start_timed_batch(input int box_delay);
+    logic [1:0] response;
+    bit lost;
+    box_offer_idle = 1'b0;
+    arm_batch();
+    box_armed = 1'b0;
+    fork
+      start_batch(response, lost);
+      begin
+        int accepts;
+        accepts = start_accepts;
+        wait (start_accepts != accepts);
+        #(start_accept_ns + (box_delay + 0.5) * period_ns - $realtime);
+        box_armed = 1'b1;
+      end
+    join
+    check_response("timed START", response, lost);
+  endtask
+
+  task automatic calibrate_batch_end();
+    bit last_on_aclk [2];
+    load_case("smoke");
+    write_case_configuration(1'b1);
+    for (int variant = 0; variant < 2; variant++) begin
+      int waited;
+      pulse_resets(1'b1, 1'b0);
+      settle(20);
+      irq_seen = 1'b0;
+      start_timed_batch(end_box_delay[variant]);
+      wait_results("batch end timing");
+      waited = 0;
+      while (!irq_seen && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!irq_seen)
+        fail("irq did not rise after the batch");
+      last_beat_edges[variant] = edges_between(start_accept_ns, batch_last_result_ns);
+      done_edges[variant] = edges_between(start_accept_ns, irq_rise_ns) - 2;
+      last_on_aclk[variant] = on_aclk_edge(batch_last_result_ns);
+      if (!on_aclk_edge(start_accept_ns + done_edges[variant] * period_ns))
+        fail("irq did not rise one aclk cycle after an aclk edge");
+      note($sformatf("box delay %0d: last result beat %0d clk edges after START, DONE set %0d edges after it, last beat on an aclk edge %b",
+                     end_box_delay[variant], last_beat_edges[variant], done_edges[variant] - last_beat_edges[variant],
+                     last_on_aclk[variant]));
+      finish_batch();
+    end
+    if (last_on_aclk[0] == last_on_aclk[1])
+      fail("both box delays put the last result beat on the same clk edge of an aclk cycle");
+  endtask
+
+  // rst_n falls in clk cycle offset of the last beat, where cycle 0 ends at the edge that would take it, so
+  // DONE and irq must stay low up to offset 0
+  task automatic core_reset_end_trial(input int variant, input int offset, input real phase, output bit done);
+    logic [31:0] first;
+    logic [31:0] later;
+    real last_beat_ns;
+    bit offered;
+    bit taken;
+    int rises;
+    rises = irq_rises;
+    irq_seen = 1'b0;
+    start_timed_batch(end_box_delay[variant]);
+    last_beat_ns = start_accept_ns + last_beat_edges[variant] * period_ns;
+    box_offer_idle = 1'b1;
+    reach_reset_point(last_beat_ns + (offset - 1) * period_ns, phase);
+    offered = res_valid === 1'b1 && res_ready === 1'b1 && res_last === 1'b1;
+    taken = results_complete;
+    rst_n = 1'b0;
+    #(2.0 * period_ns * 8);
+    rst_n = 1'b1;
+
+    if (offset == 0 && !offered)
+      fail($sformatf("last result beat not offered with res_ready high when rst_n fell (box delay %0d)",
+                     end_box_delay[variant]));
+    if (taken != (offset > 0))
+      fail($sformatf("core reset in cycle %0d of the last beat: last beat %s", offset,
+                     taken ? "already taken" : "not taken"));
+    if (taken && edges_between(last_beat_ns, batch_last_result_ns) != 0)
+      fail($sformatf("last result beat taken at %0.3f ns, expected %0.3f ns", batch_last_result_ns, last_beat_ns));
+
+    settle(40);
+    read_register(REG_STATUS, first);
+    if (first[STATUS_BUSY] !== 1'b0)
+      fail($sformatf("BUSY reads 1 after a core reset in cycle %0d of the last beat", offset));
+    if (first[STATUS_DONE] !== 1'b0 && !taken)
+      fail($sformatf("DONE set by a core reset in cycle %0d of the last beat, which was not accepted (phase %0.2f)",
+                     offset, phase));
+    if (irq_rises != rises && !taken)
+      fail($sformatf("irq rose after a core reset in cycle %0d of the last beat, which was not accepted (phase %0.2f)",
+                     offset, phase));
+    if (done_before_reset() && first[STATUS_DONE] !== 1'b1)
+      fail($sformatf("DONE, set before a core reset in cycle %0d of the last beat, reads 0 after it", offset));
+    wait_aclk(1);
+    if (irq !== first[STATUS_DONE])
+      fail($sformatf("irq %b with DONE %b after a core reset", irq, first[STATUS_DONE]));
+    settle(60);
+    read_register(REG_STATUS, later);
+    if (later[2:0] !== first[2:0])
+      fail($sformatf("STATUS moved from %08h to %08h after a core reset at the last beat", first, later));
+    if (res_mismatches != 0)
+      fail($sformatf("case %s: %0d result beats differ", case_name, res_mismatches));
+    done = first[STATUS_DONE];
+    if (done)
+      clear_done();
+    else
+      done_possible = 1'b0;
+  endtask
+
+  task automatic test_reset_done();
+    calibrate_batch_end();
+    pulse_resets(1'b1, 1'b0);
+    settle(20);
+    for (int variant = 0; variant < 2; variant++)
+      for (int offset = -6; offset <= 6; offset++) begin
+        string outcomes;
+        outcomes = "";
+        foreach (end_phases[phase]) begin
+          bit done;
+          core_reset_end_trial(variant, offset, end_phases[phase], done);
+          outcomes = {outcomes, done ? " 1" : " 0"};
+        end
+        note($sformatf("core reset in cycle %0d of the last beat, box delay %0d: DONE after it%s", offset,
+                       end_box_delay[variant], outcomes));
+      end
+    run_case("smoke");
+  endtask
+
+  // an aresetn falling less than 4 clk cycles after the aclk edge that set DONE cuts the done transfer, which
+  // sets DONE again after the reset
+  function automatic bit done_set_again(input int offset);
+    return offset < 4;
+  endfunction
+
+  task automatic control_reset_done_trial(input int variant, input int offset, input real phase, output bit done,
+                                          output int rises_before, output int rises_after);
+    logic [31:0] first;
+    logic [31:0] later;
+    real done_ns;
+    int rises;
+    pulse_resets(1'b1, 1'b0);
+    settle(20);
+    write_case_configuration(1'b1);
+    irq_seen = 1'b0;
+    rises = irq_rises;
+    start_timed_batch(end_box_delay[variant]);
+    done_ns = start_accept_ns + done_edges[variant] * period_ns;
+    pulse_resets(1'b0, 1'b1, done_ns + offset * period_ns, phase);
+    reset_shadow();
+    if (!irq_seen || edges_between(done_ns, irq_rise_ns) != 2)
+      fail($sformatf("irq %s, expected one aclk cycle after DONE at %0.3f ns",
+                     irq_seen ? $sformatf("rose at %0.3f ns", irq_rise_ns) : "did not rise", done_ns));
+
+    // irq_enable returns to 0 in the reset, so irq rises again only once it is written
+    settle(40);
+    read_register(REG_STATUS, first);
+    rises_before = irq_rises - rises;
+    write_register(REG_IRQ_ENABLE, 32'd1);
+    wait_aclk(2);
+    rises_after = irq_rises - rises - rises_before;
+    if (irq !== first[STATUS_DONE])
+      fail($sformatf("irq %b with DONE %b and IRQ_ENABLE 1 after a control reset", irq, first[STATUS_DONE]));
+    if (first[STATUS_BUSY] !== 1'b0)
+      fail($sformatf("BUSY reads 1 after the batch (STATUS %08h)", first));
+    if (first[STATUS_DONE] !== done_set_again(offset))
+      fail($sformatf("control reset in cycle %0d after DONE was set: DONE reads %b after it, expected %b (phase %0.2f)",
+                     offset, first[STATUS_DONE], done_set_again(offset), phase));
+    if (rises_before != 1 || rises_after != int'(done_set_again(offset)))
+      fail($sformatf("control reset in cycle %0d after DONE was set: irq rose %0d times before IRQ_ENABLE was written and %0d after, expected 1 and %0d",
+                     offset, rises_before, rises_after, done_set_again(offset)));
+    settle(60);
+    read_register(REG_STATUS, later);
+    if (later[2:0] !== first[2:0])
+      fail($sformatf("STATUS moved from %08h to %08h after a control reset in the done transfer", first, later));
+    if (res_mismatches != 0)
+      fail($sformatf("case %s: %0d result beats differ", case_name, res_mismatches));
+    done = first[STATUS_DONE];
+    if (done)
+      clear_done();
+    else
+      done_possible = 1'b0;
+  endtask
+
+  task automatic test_reset_axi_done();
+    calibrate_batch_end();
+    for (int offset = 0; offset <= 14; offset++) begin
+      string outcomes;
+      outcomes = "";
+      for (int variant = 0; variant < 2; variant++)
+        foreach (end_phases[phase]) begin
+          bit done;
+          int rises_before;
+          int rises_after;
+          control_reset_done_trial(variant, offset, end_phases[phase], done, rises_before, rises_after);
+          outcomes = {outcomes, $sformatf(" %b/%0d/%0d", done, rises_before, rises_after)};
+        end
+      note($sformatf("control reset in cycle %0d after DONE was set: DONE/irq rises before/after writing IRQ_ENABLE%s",
+                     offset, outcomes));
+    end
+    run_case("smoke");
+  endtask
+
   // control port
 
   // two START writes, the second offered as soon as the slave has taken the first
@@ -2113,6 +2340,8 @@ module anvil_rae_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
+      "reset_done": test_reset_done();
+      "reset_axi_done": test_reset_axi_done();
       "mixed": begin
         random_traffic();
         box_offer_idle = 1'b1;
