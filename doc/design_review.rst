@@ -4,11 +4,13 @@ Anvil-RAE design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Later changes
-to the architecture were reviewed in the same way. Every finding below was
-shown with a failing case, and the plan was changed where the table says so.
-Rows R1 to R10 come from the review of the plan, rows C1 to C6 are the
-architecture changes made after it, and rows S1 to S4 come from the review
-of those changes.
+to the architecture were reviewed in the same way. Rows R1 to R10 come from
+the review of the plan, rows C1 to C7 are the architecture changes made
+after it, rows S1 to S4 come from the review of C1 to C3, and rows S5 to S15
+from a review of C4 to C7 that read only the requirements and the
+specification. Each finding gives its concrete case. Where the case showed a
+fault, the table gives the fix and the test that failed before it; where it
+did not, the table says why.
 
 The last column names the bench run that covers the row (by its ``test``
 plusarg, running the cases of ``tests/cases/``) or the flow run. A run marked
@@ -243,3 +245,110 @@ runs, not here.
        utilization.
      - Run 012 (bench ``test=workload`` and ``test=pooled14`` and synthesis
        at 5, 6 and 7 lanes). ``test=workload`` at sign-off.
+   * - S5
+     - ``rst_n`` falls just before the edge at which the last result beat
+       would be taken with ``res_ready`` high. ``res_valid`` is already low
+       at the pin, but the logic behind it runs for two more edges, counts
+       the beat and raises the done transfer. If the AXI4-Lite domain took
+       it, DONE and ``irq`` would be set for a batch whose last beat never
+       left the block.
+     - none
+     - Not a fault. The done transfer rises at the edge at which the core
+       reset's synchronous copy reaches the AXI4-Lite domain, and that
+       domain takes no done transfer while it sees the copy low, so DONE is
+       never set. With that check removed from a copy of the RTL the test
+       fails at the cycle of the last beat.
+     - ``test=reset_done`` (``rst_n`` falling in each of the 13 cycles
+       around the last beat at four phases of the cycle, DONE and ``irq``
+       checked against the beats accepted at the pins).
+   * - S6
+     - ``aresetn`` falls during the 8 ``clk`` cycles in which the core
+       holds the done transfer after DONE was set. The interface said only
+       that DONE "may" be set again, and ``irq`` can rise twice for one
+       batch.
+     - medium
+     - The interface now states the outcome for each edge: DONE is set
+       again exactly when ``aresetn`` falls less than 4 ``clk`` cycles after
+       the ``aclk`` edge that set it, and ``irq`` rises again only after
+       IRQ_ENABLE is written.
+     - ``test=reset_axi_done`` (``aresetn`` after each of the 15 ``clk``
+       edges from the one that sets DONE, at eight phases, DONE and ``irq``
+       rising edges checked against that rule).
+   * - S7
+     - ``rst_n`` falls just before the edge at which the core takes a START.
+       The core takes it, the AXI4-Lite side answers OKAY, and the core's
+       logic resets two edges later.
+     - none
+     - Not a fault. The core took the START before its logic reset, so the
+       batch started and the reset ended it, as it ends any running batch.
+       A START that the core has not taken when the synchronous copy
+       reaches the AXI4-Lite side gets SLVERR and starts no batch.
+     - ``test=reset_core`` (core reset in each cycle of a start transfer).
+   * - S8
+     - After a START answered SLVERR, a start request left raised would
+       start a batch once the core reset ends.
+     - none
+     - Not a fault. The interface states that a START cancelled by a core
+       reset starts no batch, and the request is dropped with the SLVERR
+       response.
+     - ``test=reset_core`` (no fill request after the reset).
+   * - S9
+     - On release the pins are ungated two edges before the logic. A ready
+       register that reset to 1 would let the master complete a write that
+       the logic drops.
+     - none
+     - Not a fault. Every ready and valid register resets to 0, so no pin
+       shows a handshake until the logic runs.
+     - ``test=reset_axi``, ``test=reset_core``, ``test=reset_both`` (an
+       access offered in the first cycle after each reset).
+   * - S10
+     - ``irq`` is not gated by ``aresetn``, so a DONE set in the edges after
+       the pin falls can give an ``irq`` pulse during the reset and a second
+       one after it for the same batch.
+     - low
+     - Stated with S6: ``irq`` rises once before the reset, and again only
+       after IRQ_ENABLE is written and DONE was set again.
+     - ``test=reset_axi_done``.
+   * - S11
+     - A DMA burst half delivered when ``rst_n`` falls could be replayed into
+       the next batch's first window if the DMA were not reset.
+     - none
+     - Not a fault of the block. The interface and the integration notes
+       require the DMA channel, the proposal unit and the mask head to share
+       ``rst_n``, so a cut transfer is dropped on both sides.
+     - None in the block's bench; an integration requirement.
+   * - S12
+     - C6 raised the plan's chain limit from 1,100 to 1,500 flops. At 6
+       lanes 20 chains of at most 1,100 would hold the 20,643 scan flops,
+       at the cost of 8 more pins.
+     - low
+     - Kept. The plan's 16 chains and their pins stay, and the longest
+       chain is 1,364 flops, 6.8 us a pattern at 200 MHz.
+     - ``make check`` (chain lengths), ``make scan-sim``.
+   * - S13
+     - At pooled size 14 six lanes measure 1.156 points a cycle, below 1.2.
+       The measured 1.301 at pooled 7 lies above the model's ceiling of
+       1.28 without fill, which zeroed points (no reads) could explain.
+     - low
+     - Not a miss. The target applies to the sustained workload at pooled 7.
+       Of its 111,573 points 5,583 (5.0%) are zeroed, so the points that read
+       the banks still run at 1.236 a cycle, and counting box intake and
+       sorting (about 1,400 cycles) gives 1.280.
+     - ``test=pooled14`` (``FIGURE pooled14_point_rate``), run 012.
+   * - S14
+     - The units table of the specification kept the plan's estimates
+       (lane 6,500, box sorter 6,000) beside synthesis figures half as
+       large again.
+     - low
+     - The table is marked as the plan's estimate, and the text beside it
+       gives the synthesized figures.
+     - Run 012.
+   * - S15
+     - The outline text kept figures of the earlier outline: 170 um left by
+       the keep-out, 182 west pins over 176 um, and a least width of
+       197.8 um that its own sum does not give.
+     - low
+     - Corrected to the 6-lane outline: a 169.8 um bank row with nine
+       channels, 174.3 um free beside the keep-out, a least width of
+       197.6 um and a 203 um west edge.
+     - ``make check`` (bank row, keep-out, pin edges).

@@ -525,10 +525,12 @@ block, so a transfer cut by a core reset is dropped on both sides.
        in the slave are dropped and ``irq`` falls within 4 ``aclk`` cycles. A
        running batch goes on with its copy of the configuration and BUSY
        still reads 1 after the reset. A batch that ends during the reset, or
-       whose DONE was not yet set, sets DONE after the reset. The done
-       transfer completes 8 ``clk`` cycles after the AXI4-Lite side has set
-       DONE, so a DONE set less than 12 ``clk`` cycles before the falling edge
-       may be set again after the reset. A START waiting
+       whose DONE was not yet set, sets DONE after the reset. DONE is
+       set again after the reset exactly when ``aresetn`` falls less than 4
+       ``clk`` cycles (2 ``aclk`` cycles) after the ``aclk`` edge that set
+       it, and a later fall leaves it clear. ``irq`` rises once for the batch
+       before the reset, and because IRQ_ENABLE resets to 0 it rises again
+       only once IRQ_ENABLE is written and DONE was set again. A START waiting
        for the core is cancelled: if the core had already taken it, the batch
        runs, otherwise no batch starts, and BUSY shows which.
    * - both

@@ -26,7 +26,7 @@ Units
    * - unit (module)
      - function
      - memories
-     - cells (estimate)
+     - cells (plan estimate)
    * - ``box_sorter``
      - accepts proposals, computes level and tile key, writes the box list,
        builds the order table by counting sort
@@ -531,7 +531,7 @@ flops in place of plain ones, takes 14,696 um2. At the starting utilization
 of 56% over the core less the keep-out, (7,725 + 14,696) / 0.56 + 775 =
 40,813 um2 are needed, where 775 um2 = (30 - 2.16)^2 is the part of the
 keep-out inside the core. The bank row and the keep-out set the least core
-width at 197.8 um, and the square root of the needed area, 202.0 um, is
+width at 169.8 + 27.8 = 197.6 um, and the square root of the needed area, 202.0 um, is
 wider. The frozen core is 202.176 x 203.040 um (41,050 um2, aspect ratio
 1.004:1 against the limit of 1.3:1, 55.7% starting utilization), and the die
 206.496 x 207.360 um (42,819 um2). Taps, port buffers, the clock trees and
@@ -541,9 +541,9 @@ Placement
 ---------
 
 - Banks: one row of 16 along the north edge, as eight back-to-back pairs
-  whose pins face shared 4 um channels. The row is 16 x 8.36 + 8 x 4 = 166 um
-  wide from the west edge, inside the 170 um left by the keep-out, and 42 um
-  tall. The fill pins sit right above it.
+  whose pins face shared 4 um channels, with one more channel at the west
+  end. The row is 16 x 8.36 + 9 x 4 = 169.8 um wide from the west edge of
+  the core, inside the 174.3 um left by the keep-out, and 42 um tall. The fill pins sit right above it.
 - Keep-out: 30 x 30 um in the north-east corner beside the bank row, free of
   cells, wires, vias and straps of the block on every layer. The LEF view
   leaves it free.
@@ -577,10 +577,10 @@ west     ``box_``, ``s_axi_``, ``irq``, ``aclk``, ``aresetn``     182
 east     ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, scan      36
 ======== ======================================================== =====
 
-The north pins spread over the 166 um of the bank row at about 1 um pitch,
+The north pins spread over the 170 um of the bank row at about 1 um pitch,
 and the fill port registers sit in the pin channels of the bank row and
 directly under it, since the row and the keep-out take the whole north edge.
-The west edge carries 182 pins over 176 um.
+The west edge carries 182 pins over 203 um.
 
 Power
 -----
