@@ -69,9 +69,7 @@
       "+test=reset_core +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_axi +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_both +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=mixed +seed=12",
-      "+test=reset_done +seed=13",
-      "+test=reset_axi_done +seed=14"
+      "+test=mixed +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

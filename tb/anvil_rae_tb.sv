@@ -1189,6 +1189,17 @@ module anvil_rae_tb;
     axi_jitter = 1'b1;
   endtask
 
+  task automatic quiet_traffic();
+    box_gap_pct = 0;
+    fill_gap_pct = 0;
+    fill_req_stall_pct = 0;
+    res_stall_pct = 0;
+    res_long_stalls = 1'b0;
+    axi_jitter = 1'b0;
+    fill_req_hold = 1'b0;
+    box_offer_idle = 1'b0;
+  endtask
+
   task automatic check_response(input string what, input logic [1:0] response, input bit lost);
     if (lost)
       fail($sformatf("%s: lost", what));
@@ -2337,8 +2348,16 @@ module anvil_rae_tb;
         run_case("straddle");
       end
       "axi": test_axi();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
+      "reset_core": begin
+        test_reset_core();
+        quiet_traffic();
+        test_reset_done();
+      end
+      "reset_axi": begin
+        test_reset_axi();
+        quiet_traffic();
+        test_reset_axi_done();
+      end
       "reset_both": test_reset_both();
       "reset_done": test_reset_done();
       "reset_axi_done": test_reset_axi_done();
