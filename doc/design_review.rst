@@ -258,7 +258,7 @@ runs, not here.
        domain takes no done transfer while it sees the copy low, so DONE is
        never set. With that check removed from a copy of the RTL the test
        fails at the cycle of the last beat.
-     - ``test=reset_done`` (``rst_n`` falling in each of the 13 cycles
+     - ``test=reset_core`` (its last-beat sweep: ``rst_n`` falling in each of the 13 cycles
        around the last beat at four phases of the cycle, DONE and ``irq``
        checked against the beats accepted at the pins).
    * - S6
@@ -271,7 +271,7 @@ runs, not here.
        again exactly when ``aresetn`` falls less than 4 ``clk`` cycles after
        the ``aclk`` edge that set it, and ``irq`` rises again only after
        IRQ_ENABLE is written.
-     - ``test=reset_axi_done`` (``aresetn`` after each of the 15 ``clk``
+     - ``test=reset_axi`` (its done-transfer sweep: ``aresetn`` after each of the 15 ``clk``
        edges from the one that sets DONE, at eight phases, DONE and ``irq``
        rising edges checked against that rule).
    * - S7
@@ -308,7 +308,7 @@ runs, not here.
      - low
      - Stated with S6: ``irq`` rises once before the reset, and again only
        after IRQ_ENABLE is written and DONE was set again.
-     - ``test=reset_axi_done``.
+     - ``test=reset_axi`` (done-transfer sweep).
    * - S11
      - A DMA burst half delivered when ``rst_n`` falls could be replayed into
        the next batch's first window if the DMA were not reset.
