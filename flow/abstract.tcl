@@ -1,8 +1,6 @@
 source flow/settings.tcl
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
-set views $::env(VIEWS_DIR)
-file mkdir $views
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -28,4 +26,4 @@ foreach blockage [$block getBlockages] {
   if {[$box xMin] >= $keepout_x && [$box yMin] >= $keepout_y} { odb::dbBlockage_destroy $blockage }
 }
 
-write_abstract_lef $views/anvil_rae.lef
+write_abstract_lef $::env(VIEW_LEF)

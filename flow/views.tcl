@@ -1,10 +1,7 @@
 set clock_tree_built 1
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
-set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
-file mkdir $views
-set_thread_count 8
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -27,10 +24,9 @@ read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
 read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
 read_db $results/8_final.odb
 
-# functional constraints on the extracted layout
-# The SDC copy has no driving cells, since the model would count the port
-# driver into every arc. Parasitics are read before it, for the port budgets'
-# reference pins, and again after it, for its loads.
+# constraints on the extracted layout
+# Parasitics are read before the constraints, for the reference pins of the
+# port budgets, and again after them, for their loads.
 read_spef $results/8_final.spef
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
@@ -38,5 +34,7 @@ read_spef $results/8_final.spef
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -corner $corner -library_name anvil_rae_$corner $views/anvil_rae_$corner.lib
-write_sdc -no_timestamp $views/anvil_rae_$corner.sdc
+# timing model
+# Its constraints have no driving cells, since the model would count the port
+# driver into every arc.
+write_timing_model -corner $corner -library_name anvil_rae_$corner $::env(VIEW_LIBERTY)

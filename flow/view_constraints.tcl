@@ -1,0 +1,52 @@
+set clock_tree_built 1
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeram_256x64.lef
+
+# both corners, so that the reference pins of the port budgets sit at the
+# mean clock arrival at either
+define_corners slow fast
+foreach corner {slow fast} process {SS FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+}
+read_def $results/8_final.def
+
+# the mode's constraints on the extracted layout
+# They are read by the sign-off timer. The router's timer passes the clock
+# through a clock gate whose scan enable is held at 1, so in shift mode it
+# picked a reference pin that the sign-off timer leaves unclocked, and no port
+# path of the mode was timed. Parasitics are read before the constraints, for
+# the reference pins, and again after them, for the loads.
+read_spef $results/8_final.spef
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $results/8_final.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# The driving cells lose their library name, which is one corner's, so that
+# the file reads at either corner.
+set constraints $::env(VIEW_CONSTRAINTS)
+write_sdc -no_timestamp $constraints
+set file [open $constraints]
+set lines [split [read $file] \n]
+close $file
+set lines [lmap line $lines {
+  if {[string match "set_driving_cell *" $line]} { regsub { -library \S+} $line {} line }
+  set line
+}]
+set file [open $constraints w]
+puts -nonewline $file [join $lines \n]
+close $file
