@@ -44,7 +44,6 @@ route: $(RESULTS_DIR)/6_route.odb
 eco: $(RESULTS_DIR)/7_eco.odb
 finish: $(RESULTS_DIR)/8_final.odb
 gds: $(RESULTS_DIR)/$(DESIGN).gds
-views: $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _slow.lib _slow.sdc _fast.lib _fast.sdc)
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that
 # hash changes, so a stage runs again when the content of an input changed and
@@ -95,27 +94,7 @@ $(RESULTS_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sum
 	klayout -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) \
 	  -rd def_file=$(RESULTS_DIR)/8_final.def -rd out=$@ 2>&1 | tee $(LOGS)/gds.log
 
-# hand-off views
-$(VIEWS)/$(DESIGN).gds: $(RESULTS_DIR)/$(DESIGN).gds
-$(VIEWS)/$(DESIGN).v: $(RESULTS_DIR)/8_final.v
-$(VIEWS)/$(DESIGN).spef: $(RESULTS_DIR)/8_final.spef
-$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef:
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/$(DESIGN).lef: $(RESULTS_DIR)/8_final.odb flow/abstract.tcl flow/settings.tcl
-	VIEWS_DIR=$(VIEWS) $(call layout_script,flow/abstract.tcl,$(LOGS)/abstract.log)
-
-# The timing models are written from a copy of the functional constraints
-# without the driving cells, which the models would count into every arc.
-$(BUILD)/view_inputs/func.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef \
-    $(BUILD)/view_inputs/func.sdc flow/views.tcl
-	VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_SDC=$(BUILD)/view_inputs/func.sdc \
-	  $(call layout_script,flow/views.tcl,$(LOGS)/views_$*.log)
+include views.mk
 
 # clock pin slew at the typical corner and port register arrivals at the slow
 # and fast ones, each corner in a session of its own

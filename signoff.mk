@@ -1,4 +1,4 @@
-.PHONY: signoff signoff-run picture
+.PHONY: signoff signoff-run
 
 # the whole sign-off from an empty build folder, then the project's own checks
 SIGNOFF_FLAGS :=
@@ -10,8 +10,3 @@ signoff:
 
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS)
-
-# layout picture for the README, generated from the final DEF
-picture: $(RESULTS_DIR)/8_final.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=doc/layout.png \
-	  openroad -exit -no_splash scripts/layout_picture.tcl

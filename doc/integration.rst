@@ -3,15 +3,17 @@ Anvil-RAE integration notes
 =============================
 
 Anvil-RAE is delivered as one flat hard macro, ``anvil_rae``, for the ASAP7
-kit. The chip carries two copies, one per tensor cluster. This note gives
-what the cluster integrator needs beyond the interface specification: the
-views, the clocks and resets at the boundary, the pins, power and test.
+kit, with 6 lanes. The chip carries two copies, one per tensor cluster. On
+the sustained workload of the specification (256 detector proposals on a
+1,024 x 1,024 image, pooled 7) it computes 1.301 points a cycle
+(run 015, commit eb8d53b). This note gives what the cluster integrator needs beyond the
+interface specification.
 
 Views
 =====
 
-``make all`` builds every view from a clean checkout into
-``build/flow/views/``.
+``make views`` builds every view from the final layout into
+``build/flow/views/``. None is committed.
 
 ============================ ==================================================
 file                         content
@@ -23,78 +25,106 @@ file                         content
 ``anvil_rae.spef``           parasitics of the final layout
 ``anvil_rae_slow.lib``       timing model at SS (0.63 V, 100 C)
 ``anvil_rae_fast.lib``       timing model at FF
-``anvil_rae_slow.sdc``,      functional constraints as read for each model
-``anvil_rae_fast.sdc``
+``anvil_rae_func.sdc``,      constraints of each mode, written from
+``anvil_rae_shift.sdc``      ``constraints/``
 ============================ ==================================================
 
-Each timing model is written with only its own corner loaded and from
-constraints without the driving cells, so that the cell driving the clock pin
-is not counted twice at the top. The models carry the block's clock insertion
-delay. The SRAMs have a typical timing view only, so every path through them
-is an estimate with a 10% derate.
+Each timing model is written in a session of its own with only its corner
+loaded, and from constraints without the driving cells, so that the cell
+that drives the clock pin is not counted twice at the top. ``make readback``
+reads every view back in a session of its own, as an integrator would, and
+compares it with the flat layout (run 016). The models' delay arcs carry no
+derate, while their setup and hold checks do, so the top applies its own 5%
+OCV derate to the arcs.
 
-Clocks and resets
-=================
-
-``clk`` carries the core clock at 1,422 MHz. ``aclk`` carries the AXI4-Lite
-clock at 711 MHz, divided from the core clock outside the block, and its
-rising edges must be aligned with those of ``clk`` at the pins, since every
-path between the two clocks is timed as synchronous. Setup uncertainty is
-21 ps and hold uncertainty 8 ps on both clocks.
-
-Port delays are counted from the mean clock arrival at the block's registers,
-not from the clock pins. In the last sign-off run (run 011 in ``runs/``)
-the mean arrival at SS was 319 ps for ``core_clk`` and 367 ps for
-``axi_clk``. The top must balance its own registers that talk to the block to
-those arrivals, which the Liberty models give per pin.
-
-``rst_n`` and ``aresetn`` are asserted asynchronously and must be held low for
-at least 8 ``aclk`` cycles with both clocks running. The DMA channel on the
-``fill_`` ports, the proposal unit on the ``box_`` ports and the mask head on
-the ``res_`` ports must share ``rst_n`` with the block, so that no burst
-outlives a core reset. The ``s_axi_`` master may keep its own reset.
+The SRAMs have a typical timing view only, so every path through them is an
+estimate, timed with a 10% derate on the SRAM cells at SS and FF. Their power
+is the 1.5 mW (256x32) and 2.5 mW (256x64) that the specification gives, so
+power and drop figures are estimates too.
 
 Pins
 ====
 
-========= ============================================================
-edge      pins
-========= ============================================================
-north     ``fill_``, ``fill_req_``
-south     ``res_``
-west      ``box_``, ``s_axi_``, ``irq``, ``aclk``, ``aresetn``
-east      ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+========= ============================================================ =====
+edge      pins                                                         layer
+========= ============================================================ =====
+north     ``fill_``, ``fill_req_``                                     M5
+south     ``res_``                                                     M5
+west      ``box_``, ``s_axi_``, ``irq``, ``aclk``, ``aresetn``         M4
+east      ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, M4
           ``scan_out``
-========= ============================================================
+========= ============================================================ =====
 
 Every input is timed as driven by BUFx4_ASAP7_75t_L and every output as
 loaded with 5 fF, which covers about 20 um of wire and the neighbour's input
 buffer. The ``fill_`` pins sit along the bank row and the ``res_`` pins
-between the two output buffers, so the DMA channel and the mask head should
-be placed on those sides.
+between the two output buffers, so the DMA channel and the mask head belong
+on those sides.
 
-The 30 x 30 um keep-out in the north-east corner holds no cell, wire, via or
-strap of the block and is left for the cluster's process and thermal monitor.
+Clocks
+======
+
+``clk`` carries the core clock at 1,422 MHz. ``aclk`` carries the AXI4-Lite
+clock at 711 MHz, divided from ``clk`` outside the block. Their rising edges
+must be aligned at the pins, because every path between the two clocks is
+timed as synchronous. The Liberty models time each clock pin on its own and
+assume that alignment; any offset between the two pins at the top counts
+against the 21 ps setup and 8 ps hold uncertainty of the block's budgets.
+
+Port delays count from the mean clock arrival at the block's registers, not
+from the clock pins. The models carry the insertion delay of each clock
+(at SS a mean arrival of 294 ps for ``core_clk`` and 323 ps for
+``axi_clk``, at FF 177 ps and 190 ps, in run 015), and the top balances its own registers that talk to the block
+to it.
+
+Resets
+======
+
+``rst_n`` and ``aresetn`` are asserted asynchronously and must be held low for
+at least 8 ``aclk`` cycles (16 ``clk`` cycles) with both clocks running.
+
+- ``rst_n`` alone lowers ``box_ready``, ``fill_req_valid``, ``fill_ready``
+  and ``res_valid`` at once, ends the running batch without DONE, and lowers
+  the AXI4-Lite readies within 3 ``aclk`` edges. A START that the core has
+  not taken gets SLVERR.
+- ``aresetn`` alone lowers the AXI4-Lite readies and valids at once and
+  returns the registers to their reset values. A running batch goes on and
+  sets DONE after the reset.
+- After the later release the AXI4-Lite readies rise within 6 ``aclk``
+  cycles.
+
+The interface specification gives the exact behaviour. The DMA channel on
+the ``fill_`` ports, the proposal unit on the ``box_`` ports and the mask
+head on the ``res_`` ports must share ``rst_n`` with the block, so that a
+transfer cut by a core reset is dropped on both sides. The ``s_axi_`` master
+may keep its own reset.
 
 Power
 =====
 
-Signals use M1 to M7. The supply mesh runs on M8 and M9, and the M9 straps are
-the block's supply pins, so the top connects on M9 or above. The static drop
-limit of the specification is 3% per rail. In the last sign-off run the block
-dropped 1.65% (11.6 mV) on its own, fed over all its M9 straps, with the SRAMs
-at 1.5 mW (256x32) and 2.5 mW (256x64). The drops of the levels add, so the
-top's grid has the rest of the 3% to spend.
+Signals use M1 to M7. The supply mesh runs on M8 and M9, and the M9 straps
+are the block's supply pins, so the top connects on M9 or above. The static
+drop limit is 3% of the supply inside the block, from its M9 pins. The block
+drops 1.63% (11.4 mV) on its own, fed over all its M9 straps (run 015, commit eb8d53b). The drop
+of the chip grid up to the pins adds to this and must stay within what the
+chip's budget leaves.
+
+Keep-out
+========
+
+The 30 x 30 um keep-out in the north-east corner holds no cell, wire, via or
+strap of the block, on any layer, and the LEF leaves it free for the
+cluster's process and thermal monitor.
 
 Test
 ====
 
-Scan is full: every flop but the reset synchronizers' first two stages is a
-scan flop, in 16 chains of at most 1,500 flops. Chain 15 holds the ``aclk``
-domain and chains 0 to 14 the core domain. For shift, ``test_mode`` and
-``scan_en`` are held at 1 and both clocks run at 200 MHz. ``test_mode`` also
-drives the reset synchronizer outputs straight from the reset pins. The
-scan outputs are ANDed with ``scan_en`` and read 0 in functional mode. The
-chains invert on some links, since the kit's scan flop has only an inverted
-output. The chain order and inversions are listed by
-``scripts/scan_chains.py`` from the netlist.
+Scan is full: every flop but the reset synchronizers is a scan flop, in 16
+chains. Chains 0 to 14 hold the core domain with 1,363 or 1,364 flops each, and
+chain 15 holds the ``aclk`` domain with 191 flops. For shift,
+``test_mode`` and ``scan_en`` are held at 1 and both clocks run at 200 MHz,
+so a pattern shifts in 1,364 cycles of 5 ns, 6.8 us. ``test_mode`` also drives the reset
+synchronizer outputs straight from the reset pins. The scan outputs are ANDed
+with ``scan_en`` and read 0 in functional mode. Some links invert, since the
+kit's scan flop has only an inverted output, and ``scripts/scan_chains.py``
+lists the order and the inversions from the netlist.

@@ -18,6 +18,8 @@ technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.macro_resolution_mode = 2
+# the keep-out's placement blockage would land on a layer the kit does not map
+options.lefdef_config.produce_placement_blockages = False
 layout = pya.Layout()
 layout.read(def_file, options)
 
