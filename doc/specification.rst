@@ -565,6 +565,14 @@ Placement
 The vertical budget is 42 um of banks, about 12 um of crossbar strip,
 about 107 um for the lanes and 42 um of output buffers, 203.0 um in all.
 
+``doc/placement_units.png`` (``make picture``, layout of run 015) shows the
+placement coloured by unit. The bank row fills the north edge, the crossbar
+lies under its middle, and the box list and sorter take the south-west with
+the scheduler north of them and the AXI4-Lite slave at the west edge under
+the bank row. Each lane forms one region of the middle band between the
+crossbar and the output buffers, with a thinner column of its cells near the
+result unit, which sits between the two output buffers at the south edge.
+
 Pins
 ----
 
