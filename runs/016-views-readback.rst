@@ -48,7 +48,8 @@ by OpenROAD from the final DEF (``flow/view_constraints.tcl``).
 
 Flat OpenSTA timing reads the func SS setup slack as 10.5 ps, against 15.2 ps
 in sign-off, which extracts and derates on its own; both are positive.
-``make readback-bad`` saw each comparison fail on a broken view (a pin moved
-1 um off its edge, a setup arc raised by 40 ps, a clock 5% faster).
+``make readback-bad``, run on the 7-lane layout and not again here, saw each
+comparison fail on a broken view (a pin moved 1 um off its edge, a setup arc
+raised by 40 ps, a clock 5% faster).
 OpenSTA leaves 26,025 shift-mode endpoints behind held clock gates untimed,
 in flat timing and read-back alike; sign-off times them.
