@@ -15,3 +15,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,clock_slew_tt_ps,po
 014-six-lanes-layout,6c7af79,gds,15.2,0.0,6.0,0,0,,30.3,14.9,
 015-closing-signoff,eb8d53b,signoff,15.2,0.0,6.0,0,0,24327,30.3,14.9,
 016-views-readback,e942acd,views,10.5,0.0,5.9,0,0,24327,,,
+017-release,e942acd,signoff,15.2,0.0,6.0,0,0,24327,30.3,14.9,
