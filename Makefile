@@ -19,7 +19,7 @@ include tools/tools.mk
 run_stage = mkdir -p $(LOGS) $(REPORTS_DIR) && STAGE_INPUT=$(2) $(call layout_stage,$(1))
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/constraints.tcl constraints/func.sdc tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/libraries.tcl flow/constraints.tcl constraints/func.sdc tools/tools.mk
 
 # stage inputs, hashed by content
 INPUTS_synth := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
@@ -101,7 +101,7 @@ include views.mk
 CLOCK_CORNERS := typical slow fast
 clocks: $(addprefix $(REPORTS_DIR)/clocks_,$(addsuffix .rpt,$(CLOCK_CORNERS)))
 
-$(REPORTS_DIR)/clocks_%.rpt: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef flow/clocks.tcl \
+$(REPORTS_DIR)/clocks_%.rpt: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef flow/clocks.tcl flow/libraries.tcl \
     flow/port_registers.tcl flow/settings.tcl constraints/func.sdc
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
 	CLOCKS_DESIGN=$(RESULTS_DIR)/8_final.odb CLOCKS_SPEF=$(RESULTS_DIR)/8_final.spef CLOCKS_CORNER=$* CLOCKS_REPORT=$@ \

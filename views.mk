@@ -18,7 +18,7 @@ $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef:
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef: $(RESULTS_DIR)/8_final.odb flow/abstract.tcl flow/settings.tcl
+$(VIEWS)/$(DESIGN).lef: $(RESULTS_DIR)/8_final.odb flow/abstract.tcl flow/libraries.tcl flow/settings.tcl
 	@mkdir -p $(LOGS)
 	VIEW_LEF=$@ $(call layout_script,flow/abstract.tcl,$(LOGS)/abstract.log)
 
@@ -29,13 +29,15 @@ $(BUILD)/view_inputs/func.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef $(BUILD)/view_inputs/func.sdc flow/views.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef $(BUILD)/view_inputs/func.sdc flow/views.tcl \
+    flow/libraries.tcl
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/view_inputs/func.sdc VIEW_LIBERTY=$@ \
 	  $(call layout_script,flow/views.tcl,$(LOGS)/views_$*.log)
 
 # constraints of each mode, as read on the final layout at both corners
-$(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.spef constraints/%.sdc flow/view_constraints.tcl
+$(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.spef constraints/%.sdc flow/view_constraints.tcl \
+    flow/libraries.tcl
 	@mkdir -p $(LOGS)
 	VIEW_SDC=constraints/$*.sdc VIEW_CONSTRAINTS=$@ \
 	  openroad -exit -no_splash -threads 4 -log $(LOGS)/views_$*.log flow/view_constraints.tcl

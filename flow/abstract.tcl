@@ -1,12 +1,9 @@
 source flow/settings.tcl
+source flow/libraries.tcl
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram_256x64.lef
+read_abstracts $platform
 read_db $results/8_final.odb
 set block [ord::get_db_block]
 

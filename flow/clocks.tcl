@@ -1,5 +1,6 @@
 set clock_tree_built 1
 source flow/settings.tcl
+source flow/libraries.tcl
 set platform $::env(PLATFORM_DIR)
 set design $::env(CLOCKS_DESIGN)
 set parasitics $::env(CLOCKS_SPEF)
@@ -7,23 +8,11 @@ set corner $::env(CLOCKS_CORNER)
 set report $::env(CLOCKS_REPORT)
 set_thread_count 8
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram_256x64.lef
+read_abstracts $platform
 
 # one corner per session, as the clock limits are judged
 define_corners $corner
-set process [dict get {typical TT slow SS fast FF} $corner]
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_timing_views $platform $corner
 read_db $design
 
 # Parasitics are read before the constraints, for the port budgets' reference

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/libraries.tcl
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -6,23 +7,12 @@ file mkdir $reports
 set_thread_count 8
 
 # technology and cells
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram_256x64.lef
+read_abstracts $platform
 
 # timing views, slow and fast
 define_corners slow fast
-foreach corner {slow fast} process {SS FF} {
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+foreach corner {slow fast} {
+  read_timing_views $platform $corner $corner
 }
 
 # design

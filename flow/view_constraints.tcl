@@ -1,25 +1,15 @@
 set clock_tree_built 1
+source flow/libraries.tcl
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram_256x64.lef
+read_abstracts $platform
 
 # both corners, so that the reference pins of the port budgets sit at the
 # mean clock arrival at either
 define_corners slow fast
-foreach corner {slow fast} process {SS FF} {
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+foreach corner {slow fast} {
+  read_timing_views $platform $corner $corner
 }
 read_def $results/8_final.def
 

@@ -1,27 +1,16 @@
 set clock_tree_built 1
+source flow/libraries.tcl
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set corner $::env(VIEW_CORNER)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram_256x64.lef
+read_abstracts $platform
 
 # one corner per session
 # With both corners loaded, the fast model takes the slow corner's clock to
 # output times.
 define_corners $corner
-set process [dict get {slow SS fast FF} $corner]
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+read_timing_views $platform $corner $corner
 read_db $results/8_final.odb
 
 # constraints on the extracted layout
