@@ -7,17 +7,23 @@ proc read_abstracts {platform} {
   read_lef $platform/lef/fakeram_256x64.lef
 }
 
-# cell and SRAM timing views of one corner, under the timer's corner scene
-# when one is given
-proc read_timing_views {platform corner {scene ""}} {
+# cell and SRAM timing views of one corner
+proc timing_view_files {platform corner} {
   set process [dict get {typical TT slow SS fast FF} $corner]
-  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  set files {}
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-      read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
     }
-    read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
-  read_liberty {*}$option $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty {*}$option $platform/lib/NLDM/fakeram_256x64.lib
+  lappend files $platform/lib/NLDM/fakeram7_256x32.lib $platform/lib/NLDM/fakeram_256x64.lib
+}
+
+# the same, read under the timer's corner scene when one is given
+proc read_timing_views {platform corner {scene ""}} {
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach file [timing_view_files $platform $corner] {
+    read_liberty {*}$option $file
+  }
 }

@@ -1,5 +1,7 @@
+source flow/libraries.tcl
+
 set failures 0
-set pending_file signoff/pending
+set pending_file tb/pending
 if {[info exists ::env(CHECK_PENDING)]} { set pending_file $::env(CHECK_PENDING) }
 
 proc figure {name value} {
@@ -40,23 +42,29 @@ proc judge {name passed keys detail} {
   }
 }
 
+# a miss that no pending row can excuse
+proc result {name passed detail} {
+  judge $name $passed {} $detail
+}
+
 proc conclude {check} {
   global failures
   puts "$check: $failures failed"
   if {$failures} { exit 1 }
 }
 
-# An .odb, or a .def with the platform's LEFs.
-proc read_design {design} {
-  if {![file exists $design]} {
-    puts "FAIL     input: $design is missing"
+proc require_file {path} {
+  if {![file exists $path]} {
+    puts "FAIL     input: $path is missing"
     exit 1
   }
+}
+
+# An .odb, or a .def with the platform's LEFs.
+proc read_design {design} {
+  require_file $design
   if {[file extension $design] eq ".def"} {
-    set platform $::env(PLATFORM_DIR)
-    foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x32 fakeram_256x64} {
-      read_lef $platform/lef/$lef.lef
-    }
+    read_abstracts $::env(PLATFORM_DIR)
     read_def $design
   } else {
     read_db $design

@@ -1,28 +1,7 @@
 source flow/settings.tcl
-set platform $::env(PLATFORM_DIR)
-set design $::env(CHECK_DESIGN)
-
-if {[file extension $design] eq ".def"} {
-  foreach lef [list asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x32 fakeram_256x64] {
-    read_lef $platform/lef/$lef.lef
-  }
-  read_def $design
-} else {
-  read_db $design
-}
-set block [ord::get_db_block]
+source scripts/check_common.tcl
+set block [read_design $::env(CHECK_DESIGN)]
 set dbu [$block getDefUnits]
-set failures 0
-
-proc result {name passed detail} {
-  global failures
-  if {$passed} {
-    puts "pass  $name: $detail"
-  } else {
-    puts "FAIL  $name: $detail"
-    incr failures
-  }
-}
 
 proc overlaps {box area} {
   lassign $area x1 y1 x2 y2
@@ -277,5 +256,4 @@ result scan_chains [expr {![llength $chain_faults] && $stitched == $scan_flops &
 set direct [llength [$scan_enable getITerms]]
 result scan_enable_buffered [expr {$direct > 0 && $direct <= 64}] "scan_en drives $direct pins directly"
 
-puts "check_floorplan: $failures failed"
-if {$failures} { exit 1 }
+conclude check_floorplan

@@ -100,13 +100,7 @@ judge router_drc [expr {!$markers && ![tcl::mathfunc::max 0 {*}$logged]}] router
 # timing views and parasitics
 set platform $::env(PLATFORM_DIR)
 foreach corner {SS FF} {
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-      dict lappend libraries $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
-    }
-    dict lappend libraries $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  dict lappend libraries $corner $platform/lib/NLDM/fakeram7_256x32.lib $platform/lib/NLDM/fakeram_256x64.lib
+  dict set libraries $corner [timing_view_files $platform [dict get {SS slow FF fast} $corner]]
 }
 foreach library [lsort -unique [concat {*}[dict values $libraries]]] { read_liberty $library }
 read_spef -name routed $::env(CHECK_SPEF)

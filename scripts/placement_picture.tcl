@@ -1,10 +1,5 @@
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram_256x64.lef
+source flow/libraries.tcl
+read_abstracts $::env(PLATFORM_DIR)
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

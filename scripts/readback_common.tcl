@@ -1,43 +1,4 @@
-set failures 0
-
-proc result {name passed detail} {
-  global failures
-  if {$passed} {
-    puts "pass  $name: $detail"
-  } else {
-    puts "FAIL  $name: $detail"
-    incr failures
-  }
-}
-
-proc conclude {check} {
-  global failures
-  if {$failures} {
-    puts "$check: FAIL ($failures failed)"
-    exit 1
-  }
-  puts "$check: PASS"
-}
-
-proc require_file {path} {
-  if {![file exists $path]} {
-    puts "FAIL  input: $path is missing"
-    exit 1
-  }
-}
-
-# cell and macro timing views of one corner
-proc read_corner_libraries {platform corner} {
-  set process [dict get {slow SS fast FF} $corner]
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-}
+source scripts/check_common.tcl
 
 # A time in seconds, as the timer's own commands give it, in picoseconds, or
 # INF where nothing is timed.

@@ -6,12 +6,8 @@ set corner $::env(READBACK_CORNER)
 set spef $::env(READBACK_SPEF)
 foreach path [list $::env(READBACK_DEF) $spef constraints/$mode.sdc] { require_file $path }
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram_256x64.lef
-read_corner_libraries $platform $corner
+read_abstracts $platform
+read_timing_views $platform $corner
 read_def $::env(READBACK_DEF)
 
 # the project's constraints on the extracted layout, as sign-off reads them

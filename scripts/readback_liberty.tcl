@@ -84,7 +84,7 @@ if {[llength $libraries] != 1 || [llength $cells] != 1} {
 }
 set cell [lindex $cells 0]
 set block [get_name $cell]
-read_corner_libraries $platform $corner
+read_timing_views $platform $corner
 
 # wrapper top with the block as its one instance, port for port
 set declarations {}

@@ -18,7 +18,7 @@ if {[dict get $flat mode] ne $mode || [dict get $flat corner] ne $corner} {
 # registers' arrivals differ by a picosecond or two.
 set tolerance 2.0
 
-read_corner_libraries $platform $corner
+read_timing_views $platform $corner
 read_verilog $netlist
 link_design $::env(READBACK_TOP)
 
