@@ -4,7 +4,7 @@ VERIFY := build/verify
 VERIFY_THREADS := 4
 simulate = poppy sim --threads $(VERIFY_THREADS) --seed 1 --timescale 1ns/1ps
 
-.PHONY: scan-sim check-scan-bad xcheck xcheck-bad equiv equiv-bad
+.PHONY: scan-sim check-scan-bad xcheck xcheck-bad equiv equiv-bad units units-bad
 
 # scan shift through every chain
 # $(call scan_shift,DIR): simulates DIR/netlist.v; the chain lengths come from
@@ -91,3 +91,61 @@ equiv-bad: $(RESULTS_DIR)/8_final.odb $(RTL_FILES) tools/equiv.yaml
 	if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(VERIFY)/equiv_bad/run.log; then \
 	  echo "equiv-bad: exit $$status, where a difference (exit 1) was expected"; exit 1; fi; \
 	echo "equiv-bad: rejected as expected"
+
+# unit testbenches and smoke runs, each in a folder of its own
+UNITS := $(VERIFY)/units
+UNIT_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv
+UNIT_TIMEOUT := 300
+unit_sim = timeout $(UNIT_TIMEOUT) $(simulate) --top $(1) $(RTL_FILES) $(UNIT_MODELS) tb/unit/$(1).sv
+
+# $(call unit_run,RUN,BENCH,OPTIONS,CASE): a run fails on a nonzero exit, the
+# time-out or a log without the pass line, and with CASE also when the fill
+# requests it traced differ from the case's list. Each run adds a row to the
+# summary and the recipe goes on, so that one failure does not hide the next.
+unit_run = dir=$(UNITS)/$(1); rm -rf $$dir && mkdir -p $$dir; start=$$(date +%s.%N); \
+  status=0; $(call unit_sim,$(2)) $(3) > $$dir/sim.log 2>&1 || status=$$?; \
+  result=pass; cause=; \
+  if [ $$status -eq 124 ]; then result=FAIL; cause="time-out after $(UNIT_TIMEOUT) s"; \
+  elif [ $$status -ne 0 ]; then result=FAIL; cause="exit $$status"; \
+  elif grep -q "BENCH FAIL" $$dir/sim.log || ! grep -q "^BENCH PASS$$" $$dir/sim.log; then \
+    result=FAIL; cause="no pass line"; fi; \
+  if [ -n "$(4)" ] && ! scripts/fill_requests.py $$dir/sim.log tests/cases/$(4).fill.hex > $$dir/fill.log 2>&1; then \
+    result=FAIL; cause="$${cause:+$$cause, }fill requests differ"; fi; \
+  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+  printf '%s\t%s\t%s\t%s\t%s\n' $(2) $(1) $$result $$seconds "$$cause" >> $(UNITS)/summary.txt; \
+  echo "units: $(1) $$result $$seconds s $$cause"; \
+  if [ $$result != pass ]; then tail -n 5 $$dir/sim.log; [ -z "$(4)" ] || cat $$dir/fill.log; fi
+
+units: $(RTL_FILES) $(UNIT_MODELS) $(wildcard tb/unit/*.sv) scripts/fill_requests.py
+	@mkdir -p $(UNITS) && rm -f $(UNITS)/summary.txt
+	@$(call unit_run,box_sorter,box_sorter_tb)
+	@$(call unit_run,fill_bank,fill_bank_tb)
+	@$(call unit_run,read_crossbar,read_crossbar_tb)
+	@$(call unit_run,read_crossbar_6,read_crossbar_tb,-G LANES=6)
+	@$(call unit_run,roi_geometry,roi_geometry_tb)
+	@$(call unit_run,roi_lane,roi_lane_tb)
+	@$(call unit_run,skid_buffer,skid_buffer_tb)
+	@$(call unit_run,smoke,anvil_rae_smoke_tb,+case=smoke +trace,smoke)
+	@$(call unit_run,smoke_resets,anvil_rae_smoke_tb,+case=smoke +resets +trace,smoke)
+	@$(call unit_run,smoke_stall,anvil_rae_smoke_tb,+case=smoke +stall=30 +trace,smoke)
+	@$(call unit_run,same_window,anvil_rae_smoke_tb,+case=same_window +trace,same_window)
+	@$(call unit_run,same_window_resets,anvil_rae_smoke_tb,+case=same_window +resets +stall=30 +trace,same_window)
+	@awk -F '\t' 'BEGIN { format = "%-18s %-19s %-6s %8s  %s\n"; printf format, "bench", "run", "result", "seconds", "cause" } \
+	  { printf format, $$1, $$2, $$3, $$4, $$5; if ($$3 != "pass") failed++ } \
+	  END { if (failed) printf "units: %d of %d runs failed\n", failed, NR; exit failed > 0 }' $(UNITS)/summary.txt
+
+# the same_window comparison against its list without the second of two
+# equal requests, which it must reject
+units-bad: $(RTL_FILES) $(UNIT_MODELS) tb/unit/anvil_rae_smoke_tb.sv scripts/fill_requests.py
+	rm -rf $(UNITS)/bad && mkdir -p $(UNITS)/bad
+	$(call unit_sim,anvil_rae_smoke_tb) +case=same_window +trace > $(UNITS)/bad/sim.log 2>&1
+	grep -q "^BENCH PASS$$" $(UNITS)/bad/sim.log
+	scripts/fill_requests.py $(UNITS)/bad/sim.log tests/cases/same_window.fill.hex > $(UNITS)/bad/fill_good.log
+	awk 'FNR > 2 && $$0 == previous && !dropped { dropped = 1; next } { previous = $$0; print }' \
+	  tests/cases/same_window.fill.hex > $(UNITS)/bad/same_window.fill.hex
+	@count=$$(grep -vc '^//' tests/cases/same_window.fill.hex); \
+	if scripts/fill_requests.py $(UNITS)/bad/sim.log $(UNITS)/bad/same_window.fill.hex | tee $(UNITS)/bad/fill.log; then \
+	  echo "units-bad: the comparison passed a list with a request dropped"; exit 1; fi; \
+	grep -q "^FAIL batch 1: $$count requests, $$((count - 1)) expected$$" $(UNITS)/bad/fill.log || \
+	  { echo "units-bad: the dropped request was not reported"; exit 1; }; \
+	echo "units-bad: rejected as expected"
