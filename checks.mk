@@ -62,7 +62,7 @@ run_steps = mkdir -p $(dir $(2)) && rm -f $(2) && failed=0; \
   awk '{ total += $$2 } END { printf "total %d s (%.1f min)\n", total, total / 60 }' $(2); \
   exit $$failed
 
-CI_STEPS := ci-signoff eco check-route check-route-bad check-overflow check-overflow-bad \
+CI_STEPS := units units-bad ci-signoff eco check-route check-route-bad check-overflow check-overflow-bad \
   check-vt check-vt-bad check check-bad early equiv
 
 ci:

@@ -632,6 +632,7 @@ mixed7      10    2      20     260    6076    odd map sizes, pooled 7
 mixed14     4     2      8      392    4312    odd map sizes, pooled 14
 straddle14  2     1      4      100    1764    row blocks at pooled 14
 wide_bins   1     1      35     21     196     oversize bins, 1 x 4 grids
+same_window 15    1      43     200    4459    equal consecutive windows
 =========== ===== ====== ====== ====== ======= ===========================
 
 The ``oversize`` case sets the P2 map to 512 x 512 (a 2048-pixel image) and

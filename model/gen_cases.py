@@ -127,6 +127,19 @@ def case_wide_bins():
     return model.Config(7, 1, maps), boxes
 
 
+def case_same_window():
+    # twelve equal boxes, 588 bins and so more than an output buffer holds, two boxes of different grids
+    # with one window, and a box whose oversize bins hang over the lower map edge, where the last two
+    # points of each bin and the bin rows below the edge clip to one window
+    equal = box(300.0, 260.0, 364.0, 316.0)
+    boxes = [box(100.0, 844.0, 105.0, 3084.0), box(600.0, 500.0, 660.0, 556.0)]
+    boxes += [equal] * 6 + [box(600.5, 500.25, 661.0, 556.5)] + [equal] * 6
+    config = model.Config(7, 1, MAPS_1024)
+    passes = model.run(config, boxes, detail=True)[2]
+    assert repeated_requests(passes) >= 2
+    return config, boxes
+
+
 def mixed_case(seed, pooled):
     rng = random.Random(seed)
     image_height = rng.randrange(300, 1000)
@@ -159,6 +172,7 @@ CASES = [
     ("wide_bins", case_wide_bins),
     ("mixed7", case_mixed7),
     ("mixed14", case_mixed14),
+    ("same_window", case_same_window),
 ]
 
 
@@ -181,6 +195,11 @@ def pack_fill_request(level, row, col, rows, quads, group):
     return word
 
 
+def repeated_requests(passes):
+    requests = [p.fill_request() for p in passes]
+    return sum(1 for before, after in zip(requests, requests[1:]) if before == after)
+
+
 def write_case(name, config, boxes):
     beats, points, passes, _ = model.run(config, boxes, detail=True)
     words = [config.config_register()] + config.map_registers()
@@ -191,21 +210,21 @@ def write_case(name, config, boxes):
     write_hex(base + ".res.hex", [beat.record() for beat in beats], 40)
     write_hex(base + ".fill.hex", [pack_fill_request(*p.fill_request()) for p in passes], 10)
     fill_beats = sum(p.window[2] * p.window[3] for p in passes)
-    return len(passes), len(beats), points, fill_beats
+    return len(passes), len(beats), points, fill_beats, repeated_requests(passes)
 
 
 def main(argv):
     selected = set(argv)
     os.makedirs(CASE_DIR, exist_ok=True)
-    print("%-11s %6s %6s %6s %7s %7s %6s" % ("case", "boxes", "groups", "passes", "beats",
-                                              "points", "fill"))
+    print("%-11s %6s %6s %6s %7s %7s %6s %6s" % ("case", "boxes", "groups", "passes", "beats",
+                                                  "points", "fill", "repeat"))
     for name, build in CASES:
         if selected and name not in selected:
             continue
         config, boxes = build()
-        passes, beats, points, fill_beats = write_case(name, config, boxes)
-        print("%-11s %6d %6d %6d %7d %7d %6d" % (name, len(boxes), config.groups, passes,
-                                                  beats, points, fill_beats))
+        passes, beats, points, fill_beats, repeats = write_case(name, config, boxes)
+        print("%-11s %6d %6d %6d %7d %7d %6d %6d" % (name, len(boxes), config.groups, passes,
+                                                      beats, points, fill_beats, repeats))
 
 
 if __name__ == "__main__":
