@@ -4,7 +4,7 @@ VERIFY := build/verify
 VERIFY_THREADS := 4
 simulate = poppy sim --threads $(VERIFY_THREADS) --seed 1 --timescale 1ns/1ps
 
-.PHONY: scan-sim check-scan-bad xcheck xcheck-bad equiv equiv-bad units units-bad
+.PHONY: scan-sim check-scan-bad scan-capture scan-capture-bad xcheck xcheck-bad equiv equiv-bad units units-bad
 
 # scan shift through every chain
 # $(call scan_shift,DIR): simulates DIR/netlist.v; the chain lengths come from
@@ -31,6 +31,53 @@ check-scan-bad: $(RESULTS_DIR)/8_final.odb
 	  grep -q "^SCAN chain  9: .* [1-9][0-9]* mismatches" $(VERIFY)/scan_bad/sim.log || \
 	  { echo "check-scan-bad: chains 3 and 9 were not failed"; exit 1; }
 	@echo "check-scan-bad: rejected as expected"
+
+# scan capture: one functional edge between two shifts, each chained flop
+# compared with the synthesized netlist before scan, whose flops are loaded by name
+CAPTURE := $(VERIFY)/capture
+CAPTURE_PATTERNS := 8
+CAPTURE_TIMEOUT := 1800
+CAPTURE_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv
+
+# $(call scan_capture,DIR): shifts patterns through DIR/netlist.v, then loads
+# each into the reference and compares the captured bits with its own
+scan_capture = scripts/scan_chains.py $(1)/netlist.v $(1)/chains.hex > $(1)/chains.log && \
+  scripts/scan_map.py $(1)/netlist.v $(1)/scan_map.txt --reference $(RESULTS_DIR)/1_synth.v \
+    --include $(1)/reference_flops.svh | tee $(1)/scan_map.log && \
+  scripts/cell_models.sh $(1)/models $(1)/netlist.v && \
+  start=$$(date +%s) && \
+  timeout $(CAPTURE_TIMEOUT) $(simulate) --top scan_capture_tb -nospecify -f $(1)/models/models.f $(CAPTURE_MODELS) \
+    $(1)/netlist.v tests/scan_capture_tb.sv +chains=$(1)/chains.hex +patterns=$(CAPTURE_PATTERNS) \
+    +responses=$(1)/responses.txt 2>&1 | tee $(1)/capture.log && \
+  middle=$$(date +%s) && \
+  timeout $(CAPTURE_TIMEOUT) $(simulate) --top scan_capture_reference_tb -nospecify -f $(1)/models/models.f \
+    $(CAPTURE_MODELS) $(RESULTS_DIR)/1_synth.v -I $(1) tests/scan_capture_reference_tb.sv \
+    +responses=$(1)/responses.txt 2>&1 | tee $(1)/reference.log && \
+  echo "scan capture: $$((middle - start)) s for the netlist, $$(($$(date +%s) - middle)) s for the reference"
+
+scan-capture: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/1_synth.v
+	rm -rf $(CAPTURE) && mkdir -p $(CAPTURE)
+	cp $(RESULTS_DIR)/8_final.v $(CAPTURE)/netlist.v
+	$(call scan_capture,$(CAPTURE))
+	grep -q "^SCAN CAPTURE PASS" $(CAPTURE)/reference.log
+
+# The AND3 in front of the irq register turned into an OR3. The shift path
+# does not go through it, so only the capture can fail, and only at that register.
+CAPTURE_FAULT := \u_axi_regs.irq$$
+
+scan-capture-bad: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/1_synth.v
+	rm -rf $(CAPTURE)_bad && mkdir -p $(CAPTURE)_bad
+	net=$$(grep -A5 -F ' $(CAPTURE_FAULT)' $(RESULTS_DIR)/8_final.v | grep -o -m1 '\.D([^)]*)') && \
+	  scripts/change_gate.py --port $${net:3:-1} $(RESULTS_DIR)/8_final.v $(CAPTURE)_bad/netlist.v
+	@if $(call scan_capture,$(CAPTURE)_bad); then \
+	  echo "scan-capture-bad: the capture passed with a changed gate"; exit 1; fi
+	@where=$$(flop='$(CAPTURE_FAULT)' awk 'index($$4, ENVIRON["flop"]) == 1 { print "chain " $$1 " position " $$2 }' \
+	  $(CAPTURE)_bad/scan_map.txt); \
+	failed=$$(grep -c "^SCAN CAPTURE chain .* [1-9][0-9]* mismatches$$" $(CAPTURE)_bad/reference.log || true); \
+	if [ -z "$$where" ] || [ $$failed -ne 1 ] || \
+	  ! grep -q "^SCAN CAPTURE mismatch pattern [0-9]* $$where:" $(CAPTURE)_bad/reference.log; then \
+	  echo "scan-capture-bad: not failed at $(CAPTURE_FAULT) alone ($$failed chains failed)"; exit 1; fi; \
+	echo "scan-capture-bad: rejected as expected, $$where"
 
 # four-state reset check of the RTL
 # $(call reset_xcheck,RTL_FILES,LOG)
