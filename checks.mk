@@ -63,7 +63,7 @@ run_steps = mkdir -p $(dir $(2)) && rm -f $(2) && failed=0; \
   exit $$failed
 
 CI_STEPS := units units-bad ci-signoff eco check-route check-route-bad check-overflow check-overflow-bad \
-  check-vt check-vt-bad check check-bad early equiv
+  check-vt check-vt-bad check check-bad early equiv scan-capture scan-capture-bad
 
 ci:
 	@$(call run_steps,$(CI_STEPS),build/ci/steps.txt)
