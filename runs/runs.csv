@@ -20,3 +20,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,clock_slew_tt_ps,po
 019-gated-sram-clocks,0c67ec9,gds,12.2,0.0,5.2,0,0,,49.2,13.8,7.9
 020-closing-signoff-1-1,0c67ec9,signoff,18.3,0.0,4.9,0,0,,28.7,12.9,
 021-release-1-1,ad2606f,signoff,18.3,0.0,4.9,0,0,,28.7,12.9,
+022-release-1-1-final,6760ee7,signoff,18.3,0.0,4.9,0,0,,28.7,12.9,
