@@ -47,15 +47,15 @@ scan_capture = scripts/scan_chains.py $(1)/netlist.v $(1)/chains.hex > $(1)/chai
   scripts/cell_models.sh $(1)/models $(1)/netlist.v && \
   start=$$(date +%s) && \
   timeout $(CAPTURE_TIMEOUT) $(simulate) --top scan_capture_tb -nospecify -f $(1)/models/models.f $(CAPTURE_MODELS) \
-    $(1)/netlist.v tests/scan_capture_tb.sv +chains=$(1)/chains.hex +patterns=$(CAPTURE_PATTERNS) \
+    $(1)/netlist.v -I tests tests/scan_capture_tb.sv +chains=$(1)/chains.hex +patterns=$(CAPTURE_PATTERNS) \
     +responses=$(1)/responses.txt 2>&1 | tee $(1)/capture.log && \
   middle=$$(date +%s) && \
   timeout $(CAPTURE_TIMEOUT) $(simulate) --top scan_capture_reference_tb -nospecify -f $(1)/models/models.f \
-    $(CAPTURE_MODELS) $(RESULTS_DIR)/1_synth.v -I $(1) tests/scan_capture_reference_tb.sv \
+    $(CAPTURE_MODELS) $(RESULTS_DIR)/1_synth.v -I $(1) -I tests tests/scan_capture_reference_tb.sv \
     +responses=$(1)/responses.txt 2>&1 | tee $(1)/reference.log && \
   echo "scan capture: $$((middle - start)) s for the netlist, $$(($$(date +%s) - middle)) s for the reference"
 
-scan-capture: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/1_synth.v
+scan-capture: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/1_synth.v tests/scan_capture_ports.svh
 	rm -rf $(CAPTURE) && mkdir -p $(CAPTURE)
 	cp $(RESULTS_DIR)/8_final.v $(CAPTURE)/netlist.v
 	$(call scan_capture,$(CAPTURE))
