@@ -58,7 +58,8 @@ def buffered_source(net, cells, drivers):
 
 
 def trace_chains(cells, drivers, count):
-    """Per chain: its flops from output to input, source port, inversions; and errors."""
+    """Per chain: its flops from output to input, source port, inversions, and
+    for each flop the inversions from the scan output to its state; and errors."""
     scan_flops = {name for name, (master, _) in cells.items() if base_cell(master).startswith("SDFH")}
     on_chain = {}
     chains = []
@@ -66,6 +67,7 @@ def trace_chains(cells, drivers, count):
     for chain in range(count):
         net = f"scan_out[{chain}]"
         flops = []
+        marks = []
         inversions = 0
         passed_gate = False
         source = None
@@ -83,9 +85,13 @@ def trace_chains(cells, drivers, count):
                 if name in on_chain:
                     errors.append(f"chain {chain}: flop {name} is already on chain {on_chain[name]}")
                     break
+                if pin != "QN":
+                    errors.append(f"chain {chain}: flop {name} drives the chain from pin {pin}")
+                    break
                 on_chain[name] = chain
                 flops.append(name)
                 inversions += 1
+                marks.append(inversions)
                 net = connections.get("SI", "")
             elif kind.startswith(("BUF", "HB")):
                 net = connections["A"]
@@ -103,7 +109,7 @@ def trace_chains(cells, drivers, count):
                 break
         if source is not None and not passed_gate:
             errors.append(f"chain {chain}: no output gate")
-        chains.append((flops, source, inversions))
+        chains.append((flops, source, inversions, marks))
     off_chain = sorted(scan_flops - set(on_chain))
     if off_chain:
         errors.append(f"{len(off_chain)} scan flops on no chain, such as {', '.join(off_chain[:3])}")
@@ -120,7 +126,7 @@ def main():
     cells, drivers = read_netlist(args.netlist)
     chains, errors = trace_chains(cells, drivers, args.chains)
     lines = []
-    for chain, (flops, source, inversions) in enumerate(chains):
+    for chain, (flops, source, inversions, _) in enumerate(chains):
         if source is None:
             continue
         if source != chain:
@@ -135,7 +141,7 @@ def main():
     with open(args.output, "w") as output:
         output.write(f"// written by scripts/scan_chains.py from {args.netlist}\n")
         output.write("\n".join(lines) + "\n")
-    print(f"scan: {sum(len(flops) for flops, _, _ in chains)} scan flops on {args.chains} chains")
+    print(f"scan: {sum(len(flops) for flops, *_ in chains)} scan flops on {args.chains} chains")
     return 0
 
 

@@ -9,40 +9,6 @@ import sys
 from scan_chains import base_cell, buffered_source, read_netlist, trace_chains
 
 
-def trace_positions(cells, drivers, chain):
-    """Flops of one chain from its scan output back, each with the inversions
-    between its state and the scan output, its own output included."""
-    net = f"scan_out[{chain}]"
-    flops = []
-    inversions = 0
-    while not net.startswith("scan_in["):
-        if net not in drivers:
-            raise ValueError(f"chain {chain}: net {net} after {len(flops)} flops has no driver")
-        name, pin = drivers[net]
-        master, connections = cells[name]
-        kind = base_cell(master)
-        if kind.startswith("SDFH"):
-            if pin != "QN":
-                raise ValueError(f"chain {chain}: flop {name} drives the chain from pin {pin}")
-            inversions += 1
-            flops.append((name, inversions))
-            net = connections.get("SI", "")
-        elif kind.startswith(("BUF", "HB")):
-            net = connections["A"]
-        elif kind.startswith(("INV", "CKINV")):
-            inversions += 1
-            net = connections["A"]
-        elif kind.startswith("AND2") and not flops:
-            net = connections["A"]
-        else:
-            raise ValueError(f"chain {chain}: {name} ({master}) on the path after {len(flops)} flops")
-    if int(net[len("scan_in["):-1]) != chain:
-        raise ValueError(f"chain {chain}: fed from {net}")
-
-    # positions counted from the scan input
-    return [(name, (inversions - after) % 2) for name, after in reversed(flops)], inversions % 2
-
-
 def escaped(name):
     """A name as an escaped identifier, which the simulator takes as equal to
     the same name written plain."""
@@ -118,19 +84,16 @@ def main():
         parser.error("--include needs --reference")
 
     cells, drivers = read_netlist(args.netlist)
-    expected, errors = trace_chains(cells, drivers, args.chains)
+    traced, errors = trace_chains(cells, drivers, args.chains)
     chains = []
     parities = []
-    for chain in range(args.chains):
-        try:
-            flops, parity = trace_positions(cells, drivers, chain)
-        except ValueError as error:
-            errors.append(str(error))
-            continue
-        if [name for name, _ in flops] != expected[chain][0][::-1] or parity != expected[chain][2] % 2:
-            errors.append(f"chain {chain}: traced differently from the chain list")
-        chains.append(flops)
-        parities.append(parity)
+    for chain, (flops, source, inversions, marks) in enumerate(traced):
+        if source is not None and source != chain:
+            errors.append(f"chain {chain}: fed from scan_in[{source}]")
+
+        # positions counted from the scan input
+        chains.append([(name, (inversions - mark) % 2) for name, mark in zip(reversed(flops), reversed(marks))])
+        parities.append(inversions % 2)
 
     # every scan flop selects its scan input from scan_en alone
     for flops in chains:
