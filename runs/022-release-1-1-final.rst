@@ -36,8 +36,9 @@ readback-bad`` saw each of its three bad views rejected:
    readback-bad exit 0
 
 ``make scan-capture``, added after commit 6760ee7, ran on this build from
-commit 2ec2746 (results below). It reads the final and synthesized netlists
-and changes nothing in the layout.
+commit 2ec2746 (results below), and again from commit afb1de8, which shares
+the benches' port file and the chain trace, with the same figures. It reads
+the final and synthesized netlists and changes nothing in the layout.
 
 .. code-block:: text
 
