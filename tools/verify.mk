@@ -1,6 +1,7 @@
 # Simulation and equivalence of the RTL and the final netlist, on four threads
 
-VERIFY := build/verify
+# a folder for each grade, beside its flow folder
+VERIFY := $(dir $(BUILD))verify
 VERIFY_THREADS := 4
 simulate = poppy sim --threads $(VERIFY_THREADS) --seed 1 --timescale 1ns/1ps
 
