@@ -1,5 +1,28 @@
 DESIGN := anvil_rae
+
+# Speed grade: the sign-off configuration signoff/$(GRADE).toml. The 1,422 MHz
+# grade anvil_rae builds in build/flow with the constraints in constraints/;
+# another grade builds in build/$(GRADE)/flow with the functional constraints
+# in constraints/$(GRADE)/. Both grades share the shift constraints (the tester
+# rate is the same) and flow/grade_$(GRADE).tcl holds a grade's flow settings.
+GRADES := anvil_rae anvil_rae_1600
+GRADE ?= anvil_rae
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+ifeq ($(GRADE),anvil_rae)
 BUILD := build/flow
+FUNC_SDC := constraints/func.sdc
+else
+BUILD := build/$(GRADE)/flow
+FUNC_SDC := constraints/$(GRADE)/func.sdc
+endif
+SHIFT_SDC := constraints/shift.sdc
+MODE_SDC_func := $(FUNC_SDC)
+MODE_SDC_shift := $(SHIFT_SDC)
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+export FLOW_FUNC_SDC := $(FUNC_SDC)
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 VIEWS := $(BUILD)/views
@@ -19,10 +42,10 @@ include tools/tools.mk
 run_stage = mkdir -p $(LOGS) $(REPORTS_DIR) && STAGE_INPUT=$(2) $(call layout_stage,$(1))
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/libraries.tcl flow/constraints.tcl constraints/func.sdc tools/tools.mk
+FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/libraries.tcl flow/constraints.tcl $(FUNC_SDC) tools/tools.mk
 
 # stage inputs, hashed by content
-INPUTS_synth := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+INPUTS_synth := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 INPUTS_floorplan := $(RESULTS_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 INPUTS_pdn := $(RESULTS_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_place := $(RESULTS_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
@@ -64,7 +87,7 @@ $(STAMPS)/gds.sum: $(RESULTS_DIR)/8_final.odb
 
 $(RESULTS_DIR)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS) $(RESULTS_DIR)/synth
-	$(call synthesize,$(RESULTS_DIR)/synth,constraints/func.sdc,$(RTL_FILES)) 2>&1 | tee $(LOGS)/synth.log
+	$(call synthesize,$(RESULTS_DIR)/synth,$(FUNC_SDC),$(RTL_FILES)) 2>&1 | tee $(LOGS)/synth.log
 	cp $(RESULTS_DIR)/synth/$(DESIGN).v $@
 
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
@@ -102,7 +125,7 @@ CLOCK_CORNERS := typical slow fast
 clocks: $(addprefix $(REPORTS_DIR)/clocks_,$(addsuffix .rpt,$(CLOCK_CORNERS)))
 
 $(REPORTS_DIR)/clocks_%.rpt: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef flow/clocks.tcl flow/libraries.tcl \
-    flow/port_registers.tcl flow/settings.tcl constraints/func.sdc
+    flow/port_registers.tcl flow/settings.tcl $(GRADE_SETTINGS) $(FUNC_SDC)
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
 	CLOCKS_DESIGN=$(RESULTS_DIR)/8_final.odb CLOCKS_SPEF=$(RESULTS_DIR)/8_final.spef CLOCKS_CORNER=$* CLOCKS_REPORT=$@ \
 	  $(call layout_script,flow/clocks.tcl,$(LOGS)/clocks_$*.log)
@@ -130,10 +153,11 @@ check-bad:
 
 # constraints and taps before routing
 early: $(RESULTS_DIR)/4_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/4_place.def
+	signoff run signoff/$(GRADE).toml --early $(RESULTS_DIR)/4_place.def
 
 clean:
 	rm -rf $(BUILD)
 include checks.mk
 include signoff.mk
 include tools/verify.mk
+include measure.mk

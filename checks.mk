@@ -1,5 +1,5 @@
 CHECKS := $(BUILD)/checks
-ROUTE_MODES := func constraints/func.sdc shift constraints/shift.sdc
+ROUTE_MODES := func $(FUNC_SDC) shift $(SHIFT_SDC)
 ROUTE_LOGS := $(LOGS)/route.log $(LOGS)/eco.log
 ROUTE_INPUTS = CHECK_SPEF=$(RESULTS_DIR)/8_final.spef CHECK_ROUTE_LOGS="$(ROUTE_LOGS)"
 
@@ -48,7 +48,7 @@ check-route-bad: $(RESULTS_DIR)/8_final.odb
 
 # continuous integration
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(GRADE).toml -j 4 --only lock,design,bench,mutants,coverage
 
 # $(call run_steps,STEPS,RECORD): runs every step, so that one failure does
 # not hide the next, prints a summary and fails at the end if any step failed

@@ -9,4 +9,4 @@ signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),build/signoff_steps.txt)
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(GRADE).toml -j 8 $(SIGNOFF_FLAGS)

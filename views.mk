@@ -25,7 +25,7 @@ $(VIEWS)/$(DESIGN).lef: $(RESULTS_DIR)/8_final.odb flow/abstract.tcl flow/librar
 # timing models, a corner per session
 # They are written from a copy of the functional constraints without the
 # driving cells, which the models would count into every arc.
-$(BUILD)/view_inputs/func.sdc: constraints/func.sdc
+$(BUILD)/view_inputs/func.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -36,19 +36,20 @@ $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef
 	  $(call layout_script,flow/views.tcl,$(LOGS)/views_$*.log)
 
 # constraints of each mode, as read on the final layout at both corners
-$(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.spef constraints/%.sdc flow/view_constraints.tcl \
+.SECONDEXPANSION:
+$(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.spef $$(MODE_SDC_$$*) flow/view_constraints.tcl \
     flow/libraries.tcl
 	@mkdir -p $(LOGS)
-	VIEW_SDC=constraints/$*.sdc VIEW_CONSTRAINTS=$@ \
+	VIEW_SDC=$(MODE_SDC_$*) VIEW_CONSTRAINTS=$@ \
 	  openroad -exit -no_splash -threads 4 -log $(LOGS)/views_$*.log flow/view_constraints.tcl
 
 # flat timing of the final layout with the project's constraints, a mode and
 # a corner per session, as the reference for the read-back
 $(READBACK)/flat_%.txt: $(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.spef scripts/readback_flat.tcl \
-    scripts/readback_common.tcl $(VIEW_MODES:%=constraints/%.sdc)
+    scripts/readback_common.tcl $(foreach mode,$(VIEW_MODES),$(MODE_SDC_$(mode)))
 	@mkdir -p $(@D) $(LOGS)
 	READBACK_MODE=$(firstword $(subst _, ,$*)) READBACK_CORNER=$(lastword $(subst _, ,$*)) \
-	  READBACK_DEF=$< READBACK_SPEF=$(RESULTS_DIR)/8_final.spef READBACK_FIGURES=$@ \
+	  READBACK_SDC=$(MODE_SDC_$(firstword $(subst _, ,$*))) READBACK_DEF=$< READBACK_SPEF=$(RESULTS_DIR)/8_final.spef READBACK_FIGURES=$@ \
 	  openroad -exit -no_splash -threads 4 -log $(LOGS)/readback_flat_$*.log scripts/readback_flat.tcl
 
 # $(call readback_lef,LEF,LOG)
@@ -57,7 +58,7 @@ readback_lef = klayout -zz -r scripts/readback_lef.py -rd lef=$(1) -rd gds=$(VIE
 
 # $(call readback_liberty,CORNER,LIBERTY,LOG)
 readback_liberty = READBACK_CORNER=$(1) READBACK_LIBERTY=$(2) READBACK_FLAT=$(READBACK)/flat_func_$(1).txt \
-  READBACK_LIMITS="signoff/$(DESIGN).limits.toml signoff/$(DESIGN).toml" READBACK_WORK=$(READBACK)/wrapper_$(1) \
+  READBACK_LIMITS="signoff/$(GRADE).limits.toml signoff/$(GRADE).toml" READBACK_WORK=$(READBACK)/wrapper_$(1) \
   sta -exit -no_splash -threads 4 scripts/readback_liberty.tcl 2>&1 | tee $(3)
 
 # $(call readback_netlist,MODE,CORNER,SDC,LOG)

@@ -18,7 +18,7 @@ read_db $design
 # Parasitics are read before the constraints, for the port budgets' reference
 # pins, and again after them, for the port loads.
 read_spef $parasitics
-read_sdc constraints/func.sdc
+read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef $parasitics
 

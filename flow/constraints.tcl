@@ -1,4 +1,4 @@
-read_sdc constraints/func.sdc
+read_sdc $::env(FLOW_FUNC_SDC)
 
 # The layout is timed with scan_en free, so that shift paths get their hold
 # repair beside the functional ones. Its setup paths are left out: scan_en is

@@ -71,3 +71,6 @@ set filler_cells {}
 foreach flavour {L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$flavour }
 }
+
+# the speed grade's own settings, over the shared ones above
+source $::env(FLOW_GRADE_SETTINGS)

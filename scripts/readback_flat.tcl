@@ -4,7 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 set spef $::env(READBACK_SPEF)
-foreach path [list $::env(READBACK_DEF) $spef constraints/$mode.sdc] { require_file $path }
+foreach path [list $::env(READBACK_DEF) $spef $::env(READBACK_SDC)] { require_file $path }
 
 read_abstracts $platform
 read_timing_views $platform $corner
@@ -14,7 +14,7 @@ read_def $::env(READBACK_DEF)
 # Parasitics are read before the constraints, for the reference pins of the
 # port budgets, and again after them, for their loads.
 read_spef $spef
-read_sdc constraints/$mode.sdc
+read_sdc $::env(READBACK_SDC)
 read_spef $spef
 
 set figures [open $::env(READBACK_FIGURES).new w]
