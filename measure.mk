@@ -1,0 +1,41 @@
+# Measurement of a grade on the 1,422 MHz netlist and floorplan: the netlist
+# and power grid of build/flow are placed, clock-built and globally routed
+# under this grade's functional constraints, and the setup endpoints are
+# counted by path class (scripts/path_classes.tcl). With the routed 1,422 MHz
+# layout at hand, measure-layout reads that layout under the same constraints
+# and lists the classes under each clock's loss screen.
+MEASURE := $(dir $(BUILD))measure
+MEASURE_SCREEN ?= 0 0
+MEASURE_ENV = RESULTS_DIR=$(MEASURE)/results REPORTS_DIR=$(MEASURE)/reports
+
+.PHONY: measure measure-layout measure-own
+measure:
+	$(MAKE) --no-print-directory GRADE=anvil_rae pdn
+	@mkdir -p $(MEASURE)/results $(MEASURE)/reports $(MEASURE)/logs
+	$(MEASURE_ENV) STAGE_INPUT=build/flow/results/3_pdn.odb \
+	  $(call layout_script,flow/place.tcl,$(MEASURE)/logs/place.log) > /dev/null
+	$(MEASURE_ENV) STAGE_INPUT=$(MEASURE)/results/4_place.odb \
+	  $(call layout_script,flow/cts.tcl,$(MEASURE)/logs/cts.log) > /dev/null
+	$(MEASURE_ENV) CLASS_DESIGN=$(MEASURE)/results/5_cts.odb CLASS_SDC=$(FUNC_SDC) CLASS_ROUTE=1 \
+	  CLASS_SCREEN="$(MEASURE_SCREEN)" CLASS_REPORT=$(MEASURE)/reports/classes_route.rpt \
+	  $(call layout_script,scripts/path_classes.tcl,$(MEASURE)/logs/classes_route.log) > /dev/null
+	head -60 $(MEASURE)/reports/classes_route.rpt
+
+measure-layout:
+	$(MAKE) --no-print-directory GRADE=anvil_rae finish
+	@mkdir -p $(MEASURE)/reports $(MEASURE)/logs
+	CLASS_DESIGN=build/flow/results/8_final.odb CLASS_SDC=$(FUNC_SDC) CLASS_ROUTE=spef \
+	  CLASS_SPEF=build/flow/results/8_final.spef CLASS_SCREEN="$(MEASURE_SCREEN)" \
+	  CLASS_REPORT=$(MEASURE)/reports/classes_layout.rpt \
+	  $(call layout_script,scripts/path_classes.tcl,$(MEASURE)/logs/classes_layout.log) > /dev/null
+	head -60 $(MEASURE)/reports/classes_layout.rpt
+
+# the same reading on this grade's own routed layout
+measure-own:
+	$(MAKE) --no-print-directory finish
+	@mkdir -p $(MEASURE)/reports $(MEASURE)/logs
+	CLASS_DESIGN=$(RESULTS_DIR)/8_final.odb CLASS_SDC=$(FUNC_SDC) CLASS_ROUTE=spef \
+	  CLASS_SPEF=$(RESULTS_DIR)/8_final.spef CLASS_SCREEN="$(MEASURE_SCREEN)" \
+	  CLASS_REPORT=$(MEASURE)/reports/classes_own.rpt \
+	  $(call layout_script,scripts/path_classes.tcl,$(MEASURE)/logs/classes_own.log) > /dev/null
+	head -60 $(MEASURE)/reports/classes_own.rpt
