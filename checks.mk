@@ -3,7 +3,7 @@ ROUTE_MODES := func $(FUNC_SDC) shift $(SHIFT_SDC)
 ROUTE_LOGS := $(LOGS)/route.log $(LOGS)/eco.log
 ROUTE_INPUTS = CHECK_SPEF=$(RESULTS_DIR)/8_final.spef CHECK_ROUTE_LOGS="$(ROUTE_LOGS)"
 
-.PHONY: check-vt check-vt-bad check-overflow check-overflow-bad check-route check-route-bad ci ci-signoff
+.PHONY: check-vt check-vt-bad check-overflow check-overflow-bad check-route check-route-bad ci ci-signoff ci-signoff-bench
 
 # The checks run on four threads. Private, so that a flow stage built on
 # their behalf keeps its own count.
@@ -47,23 +47,50 @@ check-route-bad: $(RESULTS_DIR)/8_final.odb
 	  slack/setup/func/SS slack/hold/func/SS slack/setup/func/FF slack/hold/func/FF)
 
 # continuous integration
+CI_SIGNOFF_JOBS := 3
 ci-signoff:
-	signoff run signoff/$(GRADE).toml -j 4 --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(GRADE).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
+
+# the other grade's bench runs at its own clock
+ci-signoff-bench:
+	signoff run signoff/$(GRADE).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_bench/$(GRADE)
 
 # $(call run_steps,STEPS,RECORD): runs every step, so that one failure does
-# not hide the next, prints a summary and fails at the end if any step failed
+# not hide the next, prints a summary and fails at the end if any step failed.
+# A step GRADE:TARGET makes TARGET for that grade.
 run_steps = mkdir -p $(dir $(2)) && rm -f $(2) && failed=0; \
   for step in $(1); do \
     start=$$(date +%s); \
-    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=1; fi; \
+    case $$step in *:*) args="GRADE=$${step%%:*} $${step#*:}";; *) args=$$step;; esac; \
+    if $(MAKE) --no-print-directory $$args; then result=pass; else result=FAIL; failed=1; fi; \
     echo "$$step $$(( $$(date +%s) - start )) $$result" >> $(2); \
   done; \
   echo "step seconds result"; cat $(2); \
   awk '{ total += $$2 } END { printf "total %d s (%.1f min)\n", total, total / 60 }' $(2); \
   exit $$failed
 
-CI_STEPS := units units-bad ci-signoff eco check-route check-route-bad check-overflow check-overflow-bad \
-  check-vt check-vt-bad check check-bad early equiv scan-capture scan-capture-bad
+# Each grade's layout and its checks run side by side with the checks that do
+# not depend on a layout, on 6, 6 and 3 threads.
+CI_THREADS := 6
+CI_GRADE_STEPS := eco check-route check-route-bad check-overflow check-overflow-bad check-vt check early equiv \
+  scan-capture scan-capture-bad
+CI_COMMON_STEPS := units units-bad ci-signoff anvil_rae_1600:ci-signoff-bench check-vt-bad check-bad
+CI_LANES := $(GRADES:%=ci-grade-%) ci-common
 
+.PHONY: ci-lanes $(CI_LANES)
 ci:
-	@$(call run_steps,$(CI_STEPS),build/ci/steps.txt)
+	@rm -rf build/ci && mkdir -p build/ci
+	@start=$$(date +%s); status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) \
+	  LAYOUT_THREADS=$(CI_THREADS) ci-lanes || status=$$?; \
+	echo "step seconds result"; cat build/ci/steps_*.txt; \
+	echo "ci wall time $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-lanes: $(CI_LANES)
+
+ci-grade-%:
+	@$(call run_steps,$(CI_GRADE_STEPS:%=$*:%) ,build/ci/steps_$*.txt) > build/ci/$*.log 2>&1 || \
+	  { tail -20 build/ci/$*.log; exit 1; }
+
+ci-common:
+	@$(call run_steps,$(CI_COMMON_STEPS),build/ci/steps_common.txt) > build/ci/common.log 2>&1 || \
+	  { tail -20 build/ci/common.log; exit 1; }

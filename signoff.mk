@@ -1,11 +1,16 @@
 .PHONY: signoff signoff-run
 
-# the whole sign-off from an empty build folder, then the project's own checks
+# The whole sign-off of both grades from empty build folders: each grade's
+# layout, views and clock reports, then each grade's sign-off run, then the
+# project's own checks on each layout. The layouts are built one after the
+# other on the flow's pinned thread count, as in the release runs.
 SIGNOFF_FLAGS :=
-SIGNOFF_STEPS := all signoff-run scan-sim xcheck equiv check check-vt check-overflow check-route clocks
+GRADE_CHECKS := scan-sim xcheck equiv check check-vt check-overflow check-route clocks
+SIGNOFF_STEPS := $(GRADES:%=%:all) $(GRADES:%=%:signoff-run) \
+  $(foreach grade,$(GRADES),$(GRADE_CHECKS:%=$(grade):%))
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf build/flow build/verify $(addprefix build/,$(filter-out anvil_rae,$(GRADES)))
 	@$(call run_steps,$(SIGNOFF_STEPS),build/signoff_steps.txt)
 
 signoff-run:
