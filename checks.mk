@@ -61,7 +61,7 @@ ci-signoff-bench:
 run_steps = mkdir -p $(dir $(2)) && rm -f $(2) && failed=0; \
   for step in $(1); do \
     start=$$(date +%s); \
-    case $$step in *:*) args="GRADE=$${step%%:*} $${step#*:}";; *) args=$$step;; esac; \
+    case $$step in *:*) args="GRADE=$$(cut -d: -f1 <<< $$step) $$(cut -d: -f2 <<< $$step)";; *) args=$$step;; esac; \
     if $(MAKE) --no-print-directory $$args; then result=pass; else result=FAIL; failed=1; fi; \
     echo "$$step $$(( $$(date +%s) - start )) $$result" >> $(2); \
   done; \
