@@ -87,10 +87,10 @@ ci:
 
 ci-lanes: $(CI_LANES)
 
-ci-grade-%:
-	@$(call run_steps,$(CI_GRADE_STEPS:%=$*:%) ,build/ci/steps_$*.txt) > build/ci/$*.log 2>&1 || \
+$(GRADES:%=ci-grade-%): ci-grade-%:
+	@( $(call run_steps,$(CI_GRADE_STEPS:%=$*:%),build/ci/steps_$*.txt) ) > build/ci/$*.log 2>&1 || \
 	  { tail -20 build/ci/$*.log; exit 1; }
 
 ci-common:
-	@$(call run_steps,$(CI_COMMON_STEPS),build/ci/steps_common.txt) > build/ci/common.log 2>&1 || \
+	@( $(call run_steps,$(CI_COMMON_STEPS),build/ci/steps_common.txt) ) > build/ci/common.log 2>&1 || \
 	  { tail -20 build/ci/common.log; exit 1; }

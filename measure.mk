@@ -21,8 +21,12 @@ measure:
 	  $(call layout_script,scripts/path_classes.tcl,$(MEASURE)/logs/classes_route.log) > /dev/null
 	head -60 $(MEASURE)/reports/classes_route.rpt
 
+# These two read a layout as it stands and build nothing.
+require_layout = for file in $(1)/8_final.odb $(1)/8_final.spef; do \
+  test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+
 measure-layout:
-	$(MAKE) --no-print-directory GRADE=anvil_rae finish
+	@$(call require_layout,build/flow/results)
 	@mkdir -p $(MEASURE)/reports $(MEASURE)/logs
 	CLASS_DESIGN=build/flow/results/8_final.odb CLASS_SDC=$(FUNC_SDC) CLASS_ROUTE=spef \
 	  CLASS_SPEF=build/flow/results/8_final.spef CLASS_SCREEN="$(MEASURE_SCREEN)" \
@@ -32,7 +36,7 @@ measure-layout:
 
 # the same reading on this grade's own routed layout
 measure-own:
-	$(MAKE) --no-print-directory finish
+	@$(call require_layout,$(RESULTS_DIR))
 	@mkdir -p $(MEASURE)/reports $(MEASURE)/logs
 	CLASS_DESIGN=$(RESULTS_DIR)/8_final.odb CLASS_SDC=$(FUNC_SDC) CLASS_ROUTE=spef \
 	  CLASS_SPEF=$(RESULTS_DIR)/8_final.spef CLASS_SCREEN="$(MEASURE_SCREEN)" \

@@ -13,7 +13,8 @@
 # A class is its start unit and end unit, each with its kind (register, port,
 # macro or clock gate), and its launch and capture clocks. A unit is the
 # top-level instance that holds the cell (a lane's point generator, close
-# pipeline and MAC apart), with instance indexes folded.
+# pipeline and MAC apart), with instance indexes folded; the clock gates that
+# synthesis added form a unit of their own, and an SRAM is a macro by its cell.
 source flow/settings.tcl
 source flow/libraries.tcl
 source scripts/check_common.tcl
@@ -53,6 +54,8 @@ if {$route eq "spef"} {
 proc unit_of {name} {
   set parts [split [regsub -all {\\} $name {}] .]
   set top [regsub -all {\[[0-9]+\]} [lindex $parts 0] {[*]}]
+  # clock gates that synthesis added carry flat names of their own
+  if {[string match {clockgate$*} [lindex $parts 0]]} { return synthesis_gates }
   if {[llength $parts] == 1} { return top }
   if {$top eq {gen_lane[*]}} {
     set inner [lindex $parts 2]
@@ -70,7 +73,8 @@ proc point_of {pin} {
   set inst [get_property $pin instance]
   set name [get_full_name $inst]
   set cell [get_property [get_property $inst liberty_cell] name]
-  if {[get_property $inst is_macro]} {
+  # the timer's is_macro is 0 for the SRAMs, so they are known by their cell
+  if {[string match fakeram* $cell]} {
     set kind macro
   } elseif {[string match ICG* $cell]} {
     set kind gate
