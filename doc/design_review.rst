@@ -10,7 +10,9 @@ after it, rows S1 to S4 come from the review of C1 to C3, and rows S5 to S15
 from a review of C4 to C7 that read only the requirements and the
 specification. Rows P1 onward come from the review of the release 1.1 power
 changes (SRAM clock gating and its clock-tree step), which also read only the
-requirements and the specification. Each finding gives its concrete case. Where the case showed a
+requirements and the specification. Rows G1 to G3 come from the review of
+the plan for the 1,600 MHz grade (``anvil_rae_1600``); the measurement of run
+023 and the layout of run 024 answer them. Each finding gives its concrete case. Where the case showed a
 fault, the table gives the fix and the test that failed before it; where it
 did not, the table says why.
 
@@ -475,9 +477,13 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
      - Gates are fed from parent nets, which several banks share, and their
        loads join after the tree is balanced. On the 1.1 tree banks 3, 7,
        11 and 15 hang on one net, and two more nets take four banks each.
-       Bank 3, 55 um from its leaf, is the latest macro at every corner
-       (+51.2 ps from the mean at SS, 9 ps later than any bank in release
-       1.0).
+       Bank 3, 55 um from its leaf, was the latest macro at every corner
+       on a layout of run 019 built before step p4 placed each gate and
+       its driver at the macro pin (+51.2 ps from the mean at SS, 9 ps later
+       than any bank in release 1.0); the run record kept no per-bank
+       figure of that layout, so which of p1 to p3 it was is not recorded.
+       On the released layout (p9 of run 019, and runs 020 to 022) the
+       banks arrive +7.5 to +27.0 ps from the mean at SS.
      - low
      - None now. The gate clock pins see at most 42 ps of slew at SS on
        the estimates. Should P1 or P2 fail, a feed net is to take at most
@@ -498,3 +504,47 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
      - ``test=reset_core``, ``test=reset_both`` (a reset in mid-transfer,
        an access in the first cycle after it). Four-state run after reset
        (``make xcheck``).
+   * - G1
+     - A port path is more than a pin register and a short wire. In the
+       release 1.1 layout, ``box_last`` keeps 116.7 ps of its 401 ps budget
+       at SS, so about 284 ps of it go inside the block, which is more than
+       the 252 ps that the results inputs get at 625 ps. Past their skid
+       registers, ``res_ready``, ``fill_valid`` and ``box_valid`` drive
+       enables and counters. Measured (run 023): on the 1.1 layout at 625 ps the port
+       inputs fail in six classes, ``box_valid`` into ``box_open`` by
+       -56.8 ps (14 cells, 307 ps of cell delay from the pin), ``fill_valid``
+       into the fill skid data enables by -51.0 ps (170 endpoints) and
+       ``res_ready`` into the result skid by -47.3 ps (90 endpoints).
+     - medium
+     - Port paths are classes of their own in the measurement. The
+       1,600 MHz layout is synthesized for 625 ps and repaired by the flow,
+       which brings the same paths to 162 to 242 ps of cells from the pin:
+       ``fill_*`` to the fill skid +6.2 ps, ``box_*`` +7.1 ps and ``res_*``
+       +10.3 ps on the flow's extraction (run 024). No logic was moved
+       behind the skid registers, since cells and placement closed every
+       port class; the pin stage and the skid buffers are unchanged.
+     - Measurement runs 023 (``make measure``, ``make measure-layout``) and
+       024 (``make measure-own``); sign-off port budgets and slack of
+       ``anvil_rae_1600`` at SS.
+   * - G2
+     - At 1,250 ps the AXI4-Lite clock is 156 ps shorter, twice the core's
+       loss. Screened with the core's 78 ps, an ``axi_clk`` path with 120 ps
+       of slack in 1.1 would be counted as passing, yet it misses by 36 ps.
+     - low
+     - Each clock is screened by its own loss (``CLASS_SCREEN`` of
+       ``scripts/path_classes.tcl``): core paths and crossings 78 ps,
+       ``axi_clk`` paths and AXI4-Lite ports 156 ps. On the 1.1 layout the
+       screen reading at 703 ps and the direct reading at 625 ps list the
+       same 1,931 endpoints in the same 23 classes, none of them on
+       ``axi_clk``.
+     - Measurement run 023 with AXI4-Lite classes counted; sign-off timing
+       of ``anvil_rae_1600``.
+   * - G3
+     - ``design.json`` gives clocks of 0.703 and 1.406 ns, and the bench
+       runs at the period of its first clock. Named by ``anvil_rae_1600``,
+       it would make the power workload run at 703 ps while the
+       constraints say 625 ps, and the power check refuses that mismatch.
+     - low
+     - ``designs/anvil_rae_1600.json`` names the same RTL, bench and case
+       files with clocks of 0.625 and 1.25 ns and the grade's constraints.
+     - Sign-off power and bench checks of ``anvil_rae_1600``.

@@ -9,11 +9,48 @@ the sustained workload of the specification (256 detector proposals on a
 (run 020). This note gives what the cluster integrator needs beyond the
 interface specification.
 
+Speed grades
+============
+
+The block comes in two grades with the same pins, outline, keep-out, SRAM
+row, ports and function: ``anvil_rae`` at 1,422 MHz and ``anvil_rae_1600``
+at 1,600 MHz (625 ps core, 1,250 ps AXI4-Lite clock). A chip configuration
+takes one of them; both drop into the same place of the cluster floorplan.
+Each grade has a layout of its own, built from the same RTL, so its views
+differ although its pins do not:
+
+================================ ======================= =======================
+                                 ``anvil_rae``           ``anvil_rae_1600``
+================================ ======================= =======================
+views                            ``build/flow/views/``   ``build/anvil_rae_1600/
+                                                         flow/views/``
+functional constraints           703 / 1,406 ps          625 / 1,250 ps
+outside delays in the SDC        316, 281, 352, 703 ps   the same
+register-to-pin budget           366, 401, 330, 682 ps   288, 323, 252, 526 ps
+reset pins' bound                1,406 ps                1,250 ps
+shift constraints                ``shift.sdc``, 200 MHz  the same file
+mean clock arrival at SS         305 / 344 ps            281.5 / 304.1 ps
+mean clock arrival at FF         184 / 202 ps            174.5 / 177.5 ps
+power on the workload at TT      112.1 mW                129.4 mW
+SRAM full-rate figures           1.5 / 2.5 mW            1.69 / 2.82 mW
+================================ ======================= =======================
+
+The arrivals of the 1,422 MHz grade are those of run 020 and of the
+1,600 MHz grade those of run 024 (``core_clk`` / ``axi_clk``). The Liberty
+models carry each layout's own insertion delays and arcs, so a top must
+read the views of the grade it instantiates; the GDS, LEF and netlist of one
+grade are not interchangeable with the other's, though their pins and
+blockages are placed alike. Because the outside delays stay in picoseconds
+in both grades, the neighbours' port paths keep the same budgets at either
+clock.
+
 Views
 =====
 
-``make views`` builds every view from the final layout into
-``build/flow/views/``. None is committed.
+``make views`` builds every view of the 1,422 MHz grade from its final
+layout into ``build/flow/views/``, and ``make GRADE=anvil_rae_1600 views``
+those of the 1,600 MHz grade into ``build/anvil_rae_1600/flow/views/``, under
+the same file names. None is committed.
 
 ============================ ==================================================
 file                         content
@@ -26,7 +63,7 @@ file                         content
 ``anvil_rae_slow.lib``       timing model at SS (0.63 V, 100 C)
 ``anvil_rae_fast.lib``       timing model at FF
 ``anvil_rae_func.sdc``,      constraints of each mode, written from
-``anvil_rae_shift.sdc``      ``constraints/``
+``anvil_rae_shift.sdc``      the grade's constraints
 ============================ ==================================================
 
 Each timing model is written in a session of its own with only its corner
@@ -39,8 +76,9 @@ OCV derate to the arcs.
 
 The SRAMs have a typical timing view only, so every path through them is an
 estimate, timed with a 10% derate on the SRAM cells at SS and FF. Their power
-is the 1.5 mW (256x32) and 2.5 mW (256x64) that the specification gives, so
-power and drop figures are estimates too.
+is the 1.5 mW (256x32) and 2.5 mW (256x64) that the specification gives
+(1.69 and 2.82 mW in the 1,600 MHz grade), so power and drop figures are
+estimates too.
 
 Pins
 ====
@@ -64,8 +102,9 @@ on those sides.
 Clocks
 ======
 
-``clk`` carries the core clock at 1,422 MHz. ``aclk`` carries the AXI4-Lite
-clock at 711 MHz, divided from ``clk`` outside the block. Their rising edges
+``clk`` carries the core clock at 1,422 MHz (1,600 MHz in the faster grade).
+``aclk`` carries the AXI4-Lite clock at 711 MHz (800 MHz), divided by two
+from ``clk`` outside the block. Their rising edges
 must be aligned at the pins, because every path between the two clocks is
 timed as synchronous. The Liberty models time each clock pin on its own and
 assume that alignment; any offset between the two pins at the top counts
@@ -109,15 +148,17 @@ may keep its own reset.
 Power
 =====
 
-On the sustained workload at TT the block takes 112.1 mW (run 020), of which
-58.7 mW are the SRAMs, against 164.4 mW in release 1.0. The SRAM figures
+On the sustained workload at TT the 1,422 MHz grade takes 112.1 mW (run
+020), of which 58.7 mW are the SRAMs, against 164.4 mW in release 1.0, and
+the 1,600 MHz grade 129.4 mW (run 024), of which 65.8 mW are the SRAMs. The SRAM figures
 rest on their typical views and the powers of the specification, so the total
 is an estimate.
 
 Signals use M1 to M7. The supply mesh runs on M8 and M9, and the M9 straps
 are the block's supply pins, so the top connects on M9 or above. The static
 drop limit is 3% of the supply inside the block, from its M9 pins. The block
-drops 1.03% (7.2 mV) on its own, fed over all its M9 straps (run 020). The drop
+drops 1.03% (7.2 mV) on its own at 1,422 MHz and 1.24% (8.7 mV) at
+1,600 MHz, fed over all its M9 straps (runs 020 and 024). The drop
 of the chip grid up to the pins adds to this and must stay within what the
 chip's budget leaves.
 

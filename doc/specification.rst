@@ -10,11 +10,53 @@ bilinearly from four pixels and averages the points of each bin into an INT8
 result. The pooled size is 7 x 7 or 14 x 14 bins, set per batch, and the
 feature channels are processed four at a time as channel groups.
 
-The block is one flat hard macro in ASAP7, signed off as the level
-``anvil_rae`` at 703 ps (1,422 MHz) at the SS corner (0.63 V, 100 C). Ports,
+The block is one flat hard macro in ASAP7 in two speed grades, signed off as
+the level ``anvil_rae`` at 703 ps (1,422 MHz) and as ``anvil_rae_1600`` at
+625 ps (1,600 MHz) at the SS corner (0.63 V, 100 C). Ports,
 registers and the result format are specified in the Anvil-RAE interface
 specification. The arithmetic of this document is reproduced bit for bit by
 the reference model ``model/rae_model.py``.
+
+Speed grades
+============
+
+Both grades are built from the same RTL, with the same function, six lanes,
+outline, pins, keep-out and SRAM row, so that either drops into the same
+place of the chip floorplan. They differ in their clocks, their port
+budgets (the outside delays stay in picoseconds), their SRAM power figures
+and their power limit:
+
+================ ============================ ============================
+                 ``anvil_rae``                ``anvil_rae_1600``
+================ ============================ ============================
+core clock       703 ps (1,422 MHz)           625 ps (1,600 MHz)
+AXI4-Lite clock  1,406 ps                     1,250 ps
+design file      ``design.json``              ``designs/anvil_rae_1600.json``
+constraints      ``constraints/func.sdc``     ``constraints/anvil_rae_1600/
+                                              func.sdc``
+shift mode       ``constraints/shift.sdc``    the same file (200 MHz)
+SRAM full rate   1.5 mW (256x32), 2.5 mW      1.69 mW, 2.82 mW
+                 (256x64)
+power limit      130 mW on the workload at TT 146 mW
+build folder     ``build/flow``               ``build/anvil_rae_1600/flow``
+================ ============================ ============================
+
+Each grade has a layout of its own. The 1,422 MHz layout is synthesized for
+703 ps and is the layout of release 1.1. The 1,600 MHz layout is
+synthesized for 625 ps and repaired by the same flow under its own
+constraints. The choice follows the measurement of run 023: on the 1.1
+layout at 625 ps, 1,931 setup endpoints in 23 classes fail by up to
+65.9 ps, and in every class the time goes to cells (500 to 640 ps of cell
+delay against a few ps of wire), in nearly every unit and on the port
+inputs. Closing them takes a mapping for 625 ps, which costs about 3,000
+more synthesized cells, an SLVT share of about 17% against 10.7%, and more
+hold buffers (run 024). At 1,422 MHz that costs leakage and switching power
+and buys nothing, and one layout for both grades would replace the signed-off
+release 1.1 layout of the 1,422 MHz grade. No class asked for an RTL
+change, so the RTL of release 1.1 serves both grades unchanged.
+
+``make GRADE=anvil_rae_1600`` builds the faster grade; ``make`` alone builds
+the 1,422 MHz grade. ``make signoff`` builds and signs off both.
 
 Units
 =====
@@ -358,11 +400,11 @@ Clocks, resets and modes
      - notes
    * - ``core_clk``
      - ``clk``
-     - 0.703 ns
+     - 0.703 ns (0.625 ns in ``anvil_rae_1600``)
      - everything except the AXI4-Lite slave
    * - ``axi_clk``
      - ``aclk``
-     - 1.406 ns
+     - 1.406 ns (1.25 ns)
      - divided by 2 from the core clock outside the block, rising edges
        aligned at the ports
 
@@ -393,7 +435,7 @@ interface specification.
      - clocks
      - case analysis
    * - ``func``
-     - 0.703 and 1.406 ns
+     - 0.703 and 1.406 ns (0.625 and 1.25 ns)
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - both 5.0 ns (200 MHz tester limit)
@@ -506,14 +548,14 @@ the insertion delay is given to the integrator in the Liberty view. The
 register-to-pin budget is the clock period less the outside delay and the
 setup uncertainty of 21 ps:
 
-============== ======= ============== ==========
-interface      period  outside delay  budget
-============== ======= ============== ==========
-fill           703 ps  316 ps         366 ps
-box            703 ps  281 ps         401 ps
-results        703 ps  352 ps         330 ps
-AXI4-Lite      1406 ps 703 ps         682 ps
-============== ======= ============== ==========
+============== ============== ================== ==================
+interface      outside delay  budget, 1,422 MHz  budget, 1,600 MHz
+============== ============== ================== ==================
+fill           316 ps         366 ps             288 ps
+box            281 ps         401 ps             323 ps
+results        352 ps         330 ps             252 ps
+AXI4-Lite      703 ps         682 ps             526 ps
+============== ============== ================== ==================
 
 Every valid/ready port has a skid buffer, so its valid, ready and data pins
 connect to registers placed at the pins. Port registers must sit within
@@ -597,14 +639,17 @@ M1 and M2 carry the rails, M5 to M7 the straps, and M8 and M9 a mesh whose
 M9 straps are the supply pins. Signals use M1 to M7 only. The static drop
 limit is 3% per rail (18.9 mV at 0.63 V), measured from the block's supply
 pins, with each 256x32 macro at 1.5 mW and each 256x64 macro at 2.5 mW at
-full rate (31.5 mW for the 19 macros). The drop of the chip grid up to the
+full rate (31.5 mW for the 19 macros; 1.69 and 2.82 mW, 35.5 mW for the
+19, in ``anvil_rae_1600``, scaled by 1,600 / 1,422). The drop of the chip grid up to the
 pins adds to it and is counted at chip level.
 
 Cells
 -----
 
 LVT cells are used freely. SLVT cells are limited to 28% of the cells, the
-cluster's leakage share.
+cluster's leakage share. The flow keeps SLVT under 20% in both grades, to
+leave room for later ECOs; in the 1,600 MHz grade synthesis and the flow's
+repair put SLVT cells on the paths that need them.
 
 Reference model and test cases
 ==============================
