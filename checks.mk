@@ -53,6 +53,7 @@ ci-signoff:
 
 # the other grade's bench runs at its own clock
 ci-signoff-bench:
+	rm -rf build/signoff_bench/$(GRADE)
 	signoff run signoff/$(GRADE).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_bench/$(GRADE)
 
 # $(call run_steps,STEPS,RECORD): runs every step, so that one failure does

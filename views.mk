@@ -115,8 +115,11 @@ readback-bad: $(addprefix $(VIEWS)/$(DESIGN),.lef .gds _slow.lib .v .spef _func.
 	  $(LOGS)/readback_netlist_bad.log,setup)
 
 # layout pictures for the documents, from the final DEF
+# pictures of the grade's layout: doc/layout.png and doc/placement_units.png
+# for anvil_rae, with the grade's name appended for another grade
+PICTURE_SUFFIX := $(if $(filter anvil_rae,$(GRADE)),,_$(GRADE))
 picture: $(RESULTS_DIR)/8_final.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=doc/layout$(PICTURE_SUFFIX).png \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< UNITS_PICTURE=doc/placement_units.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< UNITS_PICTURE=doc/placement_units$(PICTURE_SUFFIX).png \
 	  openroad -exit -no_splash -threads 4 scripts/placement_picture.tcl
