@@ -23,3 +23,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,clock_slew_tt_ps,po
 022-release-1-1-final,6760ee7,signoff,18.3,0.0,4.9,0,0,,28.7,12.9,
 023-measure-1600,f477817,groute,-19.9,-164.5,2.8,0,,,,,
 024-layout-1600,e2f6a05,signoff-partial,9.7,0.0,4.6,0,,,31.5,27.1,
+025-ci-two-grades,7593f41,ci,,,,,,,,,
