@@ -23,7 +23,7 @@ check-vt: $(RESULTS_DIR)/8_final.odb
 
 check-vt-bad:
 	@mkdir -p $(LOGS)
-	@$(call expect_rejection,$@,CHECK_PENDING=/dev/null CHECK_DESIGN=tests/cases/slvt_heavy.def $(call layout_script,scripts/check_vt.tcl,$(LOGS)/check_vt_bad.log),$(LOGS)/check_vt_bad.log,slvt_share)
+	@$(call expect_rejection,$@,CHECK_PENDING=/dev/null CHECK_DESIGN=tests/cases/slvt_heavy.def $(call layout_script,scripts/check_vt.tcl,$(LOGS)/check_vt_bad.log),$(LOGS)/check_vt_bad.log,slvt_share slvt_flow_aim)
 
 # global-route overflow, from the route stage's log
 check-overflow: $(RESULTS_DIR)/6_route.odb

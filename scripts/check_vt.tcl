@@ -1,6 +1,9 @@
 source scripts/check_common.tcl
 set block [read_design $::env(CHECK_DESIGN)]
 set slvt_limit_pct 28.0
+# The flow keeps SLVT under 20% of the cells in every grade, to leave room
+# under the limit for later ECOs.
+set slvt_flow_aim_pct 20.0
 
 # standard cells by threshold flavour
 array set cells {LVT 0 RVT 0 SLVT 0}
@@ -29,5 +32,7 @@ foreach flavour {LVT RVT SLVT} {
 }
 judge slvt_share [expr {$share(SLVT) <= $slvt_limit_pct}] slvt_share \
   [format "%d SLVT cells, %.2f%% of the standard cells, against at most %.0f%%" $cells(SLVT) $share(SLVT) $slvt_limit_pct]
+judge slvt_flow_aim [expr {$share(SLVT) <= $slvt_flow_aim_pct}] slvt_flow_aim \
+  [format "%.2f%% SLVT cells, against the flow's aim of at most %.0f%%" $share(SLVT) $slvt_flow_aim_pct]
 
 conclude check_vt
