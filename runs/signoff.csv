@@ -16,3 +16,20 @@ anvil_rae,setup_slack_ns,0.018293
 anvil_rae,synth_cells,82723
 anvil_rae,timed_endpoints,89755
 anvil_rae,wire_length_um,559413
+anvil_rae_1600,bench_cycles,85738
+anvil_rae_1600,bench_point_rate,1.3013
+anvil_rae_1600,bench_pooled14_point_rate,1.1561
+anvil_rae_1600,bench_sparse_cycles_per_pass,166.1
+anvil_rae_1600,cell_area_um2,16421.2
+anvil_rae_1600,core_area_um2,35372.7
+anvil_rae_1600,die_area_um2,42819
+anvil_rae_1600,excepted_endpoints,3712
+anvil_rae_1600,exceptions,8
+anvil_rae_1600,hold_slack_ns,0.004646
+anvil_rae_1600,max_delays_ns,4.25
+anvil_rae_1600,period_ns,0.625
+anvil_rae_1600,power_mw,129.399
+anvil_rae_1600,setup_slack_ns,0.009652
+anvil_rae_1600,synth_cells,85671
+anvil_rae_1600,timed_endpoints,89755
+anvil_rae_1600,wire_length_um,566660
