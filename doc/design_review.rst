@@ -525,7 +525,9 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
        port class; the pin stage and the skid buffers are unchanged.
      - Measurement runs 023 (``make measure``, ``make measure-layout``) and
        024 (``make measure-own``); sign-off port budgets and slack of
-       ``anvil_rae_1600`` at SS.
+       ``anvil_rae_1600`` at SS in run 026 (sdc and slack pass; the worst
+       setup path of the grade, +9.7 ps, runs from ``fill_data[67]`` into
+       the fill skid).
    * - G2
      - At 1,250 ps the AXI4-Lite clock is 156 ps shorter, twice the core's
        loss. Screened with the core's 78 ps, an ``axi_clk`` path with 120 ps
@@ -538,7 +540,7 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
        same 1,931 endpoints in the same 23 classes, none of them on
        ``axi_clk``.
      - Measurement run 023 with AXI4-Lite classes counted; sign-off timing
-       of ``anvil_rae_1600``.
+       of ``anvil_rae_1600`` in run 026 (42 slack items pass).
    * - G3
      - ``design.json`` gives clocks of 0.703 and 1.406 ns, and the bench
        runs at the period of its first clock. Named by ``anvil_rae_1600``,
@@ -547,4 +549,6 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
      - low
      - ``designs/anvil_rae_1600.json`` names the same RTL, bench and case
        files with clocks of 0.625 and 1.25 ns and the grade's constraints.
-     - Sign-off power and bench checks of ``anvil_rae_1600``.
+     - Sign-off power and bench checks of ``anvil_rae_1600`` in run 026
+       (the workload runs ``clk`` at 0.625 ns and ``aclk`` at 1.25 ns, as
+       the mode signs them off).
