@@ -63,3 +63,43 @@ own in the same clone (``make GRADE=anvil_rae_1600 ci-signoff-bench``):
 The point rate at 625 ps is the bench's own count of points a cycle
 (1.3013, the same as at 703 ps, since the bench counts cycles), which is
 1.3013 x 1,600 = 2.08 Gpoints/s against the grade's 1.92.
+
+Second run
+----------
+
+``.ci/run`` ran again in a fresh clone of commit 68c0029 (after run 026,
+with the SLVT aim in ``make check-vt`` and the bench step's folder fix) with
+an empty build folder and an empty ``HOME``. Every step passed; wall time
+1,609 s (26.8 min), while a DRC run of 4 jobs shared the machine. Step times
+in seconds:
+
+.. code-block:: text
+
+   anvil_rae:eco 299 pass
+   anvil_rae:check-route 50 pass
+   anvil_rae:check-route-bad 19 pass
+   anvil_rae:check-overflow 0 pass
+   anvil_rae:check-overflow-bad 0 pass
+   anvil_rae:check-vt 2 pass
+   anvil_rae:check 2 pass
+   anvil_rae:early 402 pass
+   anvil_rae:equiv 69 pass
+   anvil_rae:scan-capture 379 pass
+   anvil_rae:scan-capture-bad 350 pass
+   anvil_rae_1600:eco 376 pass
+   anvil_rae_1600:check-route 51 pass
+   anvil_rae_1600:check-route-bad 16 pass
+   anvil_rae_1600:check-overflow 0 pass
+   anvil_rae_1600:check-overflow-bad 1 pass
+   anvil_rae_1600:check-vt 1 pass
+   anvil_rae_1600:check 2 pass
+   anvil_rae_1600:early 374 pass
+   anvil_rae_1600:equiv 75 pass
+   anvil_rae_1600:scan-capture 368 pass
+   anvil_rae_1600:scan-capture-bad 345 pass
+   units 6 pass
+   units-bad 1 pass
+   ci-signoff 1270 pass
+   anvil_rae_1600:ci-signoff-bench 243 pass
+   check-vt-bad 1 pass
+   check-bad 0 pass
