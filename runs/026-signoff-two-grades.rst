@@ -111,3 +111,7 @@ GDS, the slow and fast models against flat timing, the netlist and
 parasitics in both modes at both corners), and ``make GRADE=anvil_rae_1600
 readback-bad`` saw the three bad views rejected. The release run of both
 grades (``--release``) has not been made.
+
+On the same build, ``signoff run signoff/anvil_rae_1600.toml --only drc
+--seed 11 -j 4`` with its own output folder drew another 89 windows of the
+1,600 MHz layout and passed (``PASS drc 3 of 3 items passed, 2132 s``).
