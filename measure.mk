@@ -21,25 +21,21 @@ measure:
 	  $(call layout_script,scripts/path_classes.tcl,$(MEASURE)/logs/classes_route.log) > /dev/null
 	head -60 $(MEASURE)/reports/classes_route.rpt
 
-# These two read a layout as it stands and build nothing.
-require_layout = for file in $(1)/8_final.odb $(1)/8_final.spef; do \
-  test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+# These two read a routed layout as it stands and build nothing.
+# $(call read_classes,RESULTS,REPORT): the classes of RESULTS/8_final.odb with
+# its own parasitics, under this grade's constraints and MEASURE_SCREEN
+read_classes = for file in $(1)/8_final.odb $(1)/8_final.spef; do \
+    test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done && \
+  mkdir -p $(MEASURE)/reports $(MEASURE)/logs && \
+  CLASS_DESIGN=$(1)/8_final.odb CLASS_SDC=$(FUNC_SDC) CLASS_ROUTE=spef CLASS_SPEF=$(1)/8_final.spef \
+    CLASS_SCREEN="$(MEASURE_SCREEN)" CLASS_REPORT=$(MEASURE)/reports/$(2).rpt \
+    $(call layout_script,scripts/path_classes.tcl,$(MEASURE)/logs/$(2).log) > /dev/null && \
+  head -60 $(MEASURE)/reports/$(2).rpt
 
+# the routed 1,422 MHz layout
 measure-layout:
-	@$(call require_layout,build/flow/results)
-	@mkdir -p $(MEASURE)/reports $(MEASURE)/logs
-	CLASS_DESIGN=build/flow/results/8_final.odb CLASS_SDC=$(FUNC_SDC) CLASS_ROUTE=spef \
-	  CLASS_SPEF=build/flow/results/8_final.spef CLASS_SCREEN="$(MEASURE_SCREEN)" \
-	  CLASS_REPORT=$(MEASURE)/reports/classes_layout.rpt \
-	  $(call layout_script,scripts/path_classes.tcl,$(MEASURE)/logs/classes_layout.log) > /dev/null
-	head -60 $(MEASURE)/reports/classes_layout.rpt
+	$(call read_classes,build/flow/results,classes_layout)
 
-# the same reading on this grade's own routed layout
+# this grade's own routed layout
 measure-own:
-	@$(call require_layout,$(RESULTS_DIR))
-	@mkdir -p $(MEASURE)/reports $(MEASURE)/logs
-	CLASS_DESIGN=$(RESULTS_DIR)/8_final.odb CLASS_SDC=$(FUNC_SDC) CLASS_ROUTE=spef \
-	  CLASS_SPEF=$(RESULTS_DIR)/8_final.spef CLASS_SCREEN="$(MEASURE_SCREEN)" \
-	  CLASS_REPORT=$(MEASURE)/reports/classes_own.rpt \
-	  $(call layout_script,scripts/path_classes.tcl,$(MEASURE)/logs/classes_own.log) > /dev/null
-	head -60 $(MEASURE)/reports/classes_own.rpt
+	$(call read_classes,$(RESULTS_DIR),classes_own)

@@ -73,8 +73,9 @@ proc point_of {pin} {
   set inst [get_property $pin instance]
   set name [get_full_name $inst]
   set cell [get_property [get_property $inst liberty_cell] name]
-  # the timer's is_macro is 0 for the SRAMs, so they are known by their cell
-  if {[string match fakeram* $cell]} {
+  # the timer's is_macro is 0 for the SRAMs, so a macro is known by its
+  # master in the database, a block, as the clock report knows it
+  if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock]} {
     set kind macro
   } elseif {[string match ICG* $cell]} {
     set kind gate

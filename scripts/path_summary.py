@@ -71,9 +71,8 @@ def parse_path(name, lines):
     capture_latency = None
     figures = {}
     for line in required:
-        if period is None and "clock core_clk (rise edge)" in line or "clock axi_clk (rise edge)" in line:
-            if period is None:
-                period = float(line.split()[0])
+        if period is None and re.search(r"clock (core_clk|axi_clk) \(rise edge\)", line):
+            period = float(line.split()[0])
         match = PIN.match(line)
         if match and match.group(6).startswith(f"{end}/") and period is not None and capture_latency is None:
             capture_latency = float(match.group(5)) - period
