@@ -12,6 +12,15 @@ rejected input, sign-off's lock, design, bench, mutant and coverage checks,
 the 1,600 MHz grade's bench at its own clock, and the rejected Vt and
 floorplan inputs) on 3.
 
+Two earlier starts in the same clone were stopped within minutes and
+decided two fixes: at commit dd50ce9 the step loop split ``GRADE:TARGET``
+with ``${step#*:}``, whose ``#`` make read as a comment, so no step ran
+(commit 3e6c629); at 3e6c629 the grade lanes were pattern rules on phony
+targets, which make never applies, so only the layout-free lane ran
+(commit 7593f41). In the main work tree, a layout build started beside
+another make of the same grade also failed once on a shared stage stamp;
+builds of one grade are since run one at a time.
+
 Wall time 1,411 s (23.5 min). Step times in seconds:
 
 .. code-block:: text
