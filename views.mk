@@ -19,7 +19,7 @@ $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef:
 	cp $< $@
 
 $(VIEWS)/$(DESIGN).lef: $(RESULTS_DIR)/8_final.odb flow/abstract.tcl flow/libraries.tcl flow/settings.tcl
-	@mkdir -p $(LOGS)
+	@mkdir -p $(@D) $(LOGS)
 	VIEW_LEF=$@ $(call layout_script,flow/abstract.tcl,$(LOGS)/abstract.log)
 
 # timing models, a corner per session
@@ -31,7 +31,7 @@ $(BUILD)/view_inputs/func.sdc: $(FUNC_SDC)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef $(BUILD)/view_inputs/func.sdc flow/views.tcl \
     flow/libraries.tcl
-	@mkdir -p $(LOGS)
+	@mkdir -p $(@D) $(LOGS)
 	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/view_inputs/func.sdc VIEW_LIBERTY=$@ \
 	  $(call layout_script,flow/views.tcl,$(LOGS)/views_$*.log)
 
@@ -39,7 +39,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef
 .SECONDEXPANSION:
 $(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.spef $$(MODE_SDC_$$*) flow/view_constraints.tcl \
     flow/libraries.tcl
-	@mkdir -p $(LOGS)
+	@mkdir -p $(@D) $(LOGS)
 	VIEW_SDC=$(MODE_SDC_$*) VIEW_CONSTRAINTS=$@ \
 	  openroad -exit -no_splash -threads 4 -log $(LOGS)/views_$*.log flow/view_constraints.tcl
 
