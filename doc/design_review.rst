@@ -527,7 +527,7 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
        024 (``make measure-own``); sign-off port budgets and slack of
        ``anvil_rae_1600`` at SS in run 026 (sdc and slack pass; the worst
        setup path of the grade, +9.7 ps, runs from ``fill_data[67]`` into
-       the fill skid).
+       the fill skid), and the same in the release run 027.
    * - G2
      - At 1,250 ps the AXI4-Lite clock is 156 ps shorter, twice the core's
        loss. Screened with the core's 78 ps, an ``axi_clk`` path with 120 ps
@@ -540,7 +540,7 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
        same 1,931 endpoints in the same 23 classes, none of them on
        ``axi_clk``.
      - Measurement run 023 with AXI4-Lite classes counted; sign-off timing
-       of ``anvil_rae_1600`` in run 026 (42 slack items pass).
+       of ``anvil_rae_1600`` in runs 026 and 027 (42 slack items pass).
    * - G3
      - ``design.json`` gives clocks of 0.703 and 1.406 ns, and the bench
        runs at the period of its first clock. Named by ``anvil_rae_1600``,
@@ -549,6 +549,6 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
      - low
      - ``designs/anvil_rae_1600.json`` names the same RTL, bench and case
        files with clocks of 0.625 and 1.25 ns and the grade's constraints.
-     - Sign-off power and bench checks of ``anvil_rae_1600`` in run 026
-       (the workload runs ``clk`` at 0.625 ns and ``aclk`` at 1.25 ns, as
+     - Sign-off power and bench checks of ``anvil_rae_1600`` in runs 026
+       and 027 (the workload runs ``clk`` at 0.625 ns and ``aclk`` at 1.25 ns, as
        the mode signs them off).
