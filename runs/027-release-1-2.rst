@@ -86,3 +86,8 @@ final DEF equals this run's ``anvil_rae`` DEF byte for byte (33d002a0...).
 No sign-off run was made on that build. Its GDS has the same length as
 this run's and differs in 1,254 bytes, every one inside a library or
 structure header record (BGNLIB, BGNSTR), which hold the dates of writing.
+
+After the release, ``.ci/run`` (``make ci``) in a fresh clone of commit
+8f0665e with an empty ``HOME`` and no build folder passed all 28 steps in
+26.9 minutes of wall time (1,615 s; each grade's lane at 6 threads, the
+layout-free lane beside them), as in run 025.

@@ -27,3 +27,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,clock_slew_tt_ps,po
 026-signoff-two-grades,85a64ff,signoff,9.7,0.0,4.6,0,0,,31.5,27.1,
 025-ci-two-grades-2,68c0029,ci,,,,,,,,,
 027-release-1-2,1bb9863,signoff,9.7,0.0,4.6,0,0,,31.5,27.1,
+027-release-1-2-ci,8f0665e,ci,,,,,,,,,
