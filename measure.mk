@@ -39,3 +39,47 @@ measure-layout:
 # this grade's own routed layout
 measure-own:
 	$(call read_classes,$(RESULTS_DIR),classes_own)
+
+# Hold buffers of a routed layout, read as it stands (these build nothing):
+# hold-count counts them from the final DEF (scripts/hold_count.py);
+# hold-classes reads the hold path through each one in both modes at the fast
+# and slow corners, one corner a session, and the stage databases that hold
+# it, and classifies them (scripts/hold_classes.py). HOLD_RESULTS names
+# another layout's results folder.
+HOLD_RESULTS ?= $(RESULTS_DIR)
+HOLD := $(dir $(BUILD))hold
+HOLD_SESSIONS := func:fast func:slow shift:fast shift:slow
+HOLD_STAGES := 5_cts 6_route 7_eco
+HOLD_MARGIN := $(shell sed -n "s/^set hold_margin //p" flow/settings.tcl)
+# $(call need_files,FILES): stop unless each file exists
+need_files = for file in $(1); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+
+.PHONY: hold-count hold-count-bad hold-classes
+hold-count:
+	@$(call need_files,$(HOLD_RESULTS)/8_final.def)
+	@mkdir -p $(REPORTS_DIR)
+	python3 scripts/hold_count.py $(HOLD_RESULTS)/8_final.def $(REPORTS_DIR)/hold_count.rpt
+
+# the count on a DEF cut off inside its components, which it must refuse
+hold-count-bad:
+	@$(call need_files,$(HOLD_RESULTS)/8_final.def)
+	@mkdir -p $(BUILD)/bad
+	awk '/^COMPONENTS/ { cut = NR + 1000 } cut && NR > cut { exit } { print }' $(HOLD_RESULTS)/8_final.def > $(BUILD)/bad/cut.def
+	@if python3 scripts/hold_count.py $(BUILD)/bad/cut.def $(BUILD)/bad/hold_count.rpt; then \
+	  echo "hold-count-bad: the count read a cut DEF"; exit 1; \
+	else echo "hold-count-bad: rejected as expected"; fi
+
+hold-classes:
+	@$(call need_files,$(HOLD_RESULTS)/8_final.odb $(HOLD_RESULTS)/8_final.spef $(HOLD_STAGES:%=$(HOLD_RESULTS)/%.odb))
+	@rm -rf $(HOLD) && mkdir -p $(HOLD) $(LOGS)
+	for stage in $(HOLD_STAGES); do \
+	  HOLD_DESIGN=$(HOLD_RESULTS)/$$stage.odb HOLD_NAMES=$(HOLD)/names_$$stage.txt \
+	    $(call layout_script,scripts/hold_names.tcl,$(LOGS)/hold_names_$$stage.log) > /dev/null; done
+	for session in $(HOLD_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  HOLD_DESIGN=$(HOLD_RESULTS)/8_final.odb HOLD_SPEF=$(HOLD_RESULTS)/8_final.spef HOLD_CORNER=$$corner \
+	    HOLD_MODE=$$mode HOLD_SDC=$$sdc HOLD_OUTPUT=$(HOLD) \
+	    $(call layout_script,scripts/hold_paths.tcl,$(LOGS)/hold_paths_$${mode}_$$corner.log) > /dev/null; done
+	python3 scripts/hold_classes.py $(HOLD) $(HOLD_MARGIN) > /dev/null
+	head -50 $(HOLD)/classes.rpt
