@@ -4,7 +4,9 @@ DESIGN := anvil_rae
 # grade anvil_rae builds in build/flow with the constraints in constraints/;
 # another grade builds in build/$(GRADE)/flow with the functional constraints
 # in constraints/$(GRADE)/. Both grades share the shift constraints (the tester
-# rate is the same) and flow/grade_$(GRADE).tcl holds a grade's flow settings.
+# rate is the same). A grade whose flow needs settings of its own would hold
+# them in flow/grade_$(GRADE).tcl, which is read where it exists; neither
+# grade has one.
 GRADES := anvil_rae anvil_rae_1600
 GRADE ?= anvil_rae
 ifeq ($(filter $(GRADE),$(GRADES)),)
@@ -20,7 +22,7 @@ endif
 SHIFT_SDC := constraints/shift.sdc
 MODE_SDC_func := $(FUNC_SDC)
 MODE_SDC_shift := $(SHIFT_SDC)
-GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+GRADE_SETTINGS := $(wildcard flow/grade_$(GRADE).tcl)
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 LOGS := $(BUILD)/logs
@@ -50,7 +52,7 @@ INPUTS_floorplan := $(RESULTS_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.t
 INPUTS_pdn := $(RESULTS_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_place := $(RESULTS_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 INPUTS_cts := $(RESULTS_DIR)/4_place.odb flow/cts.tcl flow/port_registers.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
-INPUTS_route := $(RESULTS_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON)
+INPUTS_route := $(RESULTS_DIR)/5_cts.odb flow/route.tcl flow/vt_recovery.tcl $(FLOW_COMMON)
 INPUTS_eco := $(RESULTS_DIR)/6_route.odb flow/eco.tcl $(FLOW_COMMON)
 INPUTS_finish := $(RESULTS_DIR)/7_eco.odb flow/finish.tcl $(FLOW_COMMON)
 INPUTS_gds := $(RESULTS_DIR)/8_final.def flow/merge_gds.py

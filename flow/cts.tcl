@@ -98,6 +98,92 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 estimate_parasitics -placement
 
+# macro clocks planned against their hold window
+# A macro input holds for 50 ps after the macro clock, plus the 8 ps hold
+# uncertainty and the late derate of the macro's unshared clock path, while
+# the register beside the macro launches its next value one clock-to-output
+# (and the inverter after its QN) after its own clock. Joined one level above
+# the nearest leaf, the macro clock arrives after those registers and every
+# such input needs hold buffers. Each macro's gate therefore moves up the
+# tree, one level at a time, until the worst hold slack at the macro's inputs
+# covers the flow's hold margin and the gap between the flow's extraction and
+# sign-off's (doc/specification.rst, Macro clock arrival). Setup into the
+# macro and at the gate's enable pay for each level, so a level that leaves
+# either below the floor is taken back; reads out of the macro gain it.
+proc macro_pins_worst {inst property} {
+  set worst 1e30
+  foreach pin [get_pins [$inst getName]/*] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"} continue
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc macro_setup_slack {inst gate} {
+  set enable [get_property [get_pins [$gate getName]/ENA] slack_max]
+  return [expr {min([macro_pins_worst $inst slack_max], $enable)}]
+}
+# A macro's feed: a clock buffer beside the tree buffer that it hangs on,
+# driving the wire down to the gate at the macro, so that the tree's upper
+# nets carry one buffer input and no long wire. It is added at the first
+# move; the gate keeps its first feed until then.
+set feed_buffers {}
+proc feed_buffer {inst gate} {
+  if {[dict exists $::feed_buffers [$inst getName]]} { return [dict get $::feed_buffers [$inst getName]] }
+  set stem [regsub -all {\W} [$inst getName] _]
+  set feed [[$gate findITerm CLK] getNet]
+  lassign [[leaf_driver $feed] getLocation] x y
+  set dbu [[ord::get_db_block] getDefUnits]
+  insert_buffer -buffer_cell $::macro_feed_buffer -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${stem}_feed -net_name ${stem}_feed
+  set buffer [leaf_driver [[$gate findITerm CLK] getNet]]
+  dict set ::feed_buffers [$inst getName] $buffer
+  return $buffer
+}
+proc feed_net {inst gate} {
+  if {![dict exists $::feed_buffers [$inst getName]]} { return [[$gate findITerm CLK] getNet] }
+  return [[[dict get $::feed_buffers [$inst getName]] findITerm A] getNet]
+}
+proc move_feed {inst gate net} {
+  set buffer [feed_buffer $inst $gate]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer setLocation {*}[[leaf_driver $net] getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+proc plan_macro_clocks {pass} {
+  set moves 0
+  foreach {inst gate} $::sram_gates {
+    set slack [macro_pins_worst $inst slack_min]
+    set first $slack
+    set levels 0
+    set note ""
+    while {$slack < $::hold_margin + $::macro_hold_gap && $levels < $::macro_clock_max_levels} {
+      set feed [feed_net $inst $gate]
+      set driver [leaf_driver $feed]
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+      set up [[$driver findITerm A] getNet]
+      if {[llength [$up getBTerms]]} break
+      move_feed $inst $gate $up
+      if {[macro_setup_slack $inst $gate] < $::macro_setup_floor} {
+        move_feed $inst $gate $feed
+        set note ", setup floor reached"
+        break
+      }
+      set slack [macro_pins_worst $inst slack_min]
+      incr levels
+      incr moves
+    }
+    puts [format "cts: %s: %s clock up %d levels to %s; worst input hold slack %.1f ps (%.1f before), setup %.1f ps%s" \
+      $pass [$inst getName] $levels [[feed_net $inst $gate] getName] $slack $first \
+      [macro_setup_slack $inst $gate] $note]
+  }
+  return $moves
+}
+plan_macro_clocks tree
+
 # AXI4-Lite tree delayed to the core tree
 # The AXI4-Lite tree is far smaller than the core's, and transfers between the
 # two clocks need their edges aligned at the registers as at the ports. Buffers
@@ -194,6 +280,12 @@ source flow/scan_reorder.tcl
 
 # timing repair
 repair_timing -setup -setup_margin $setup_margin
+# the setup repair's faster cells take back some of the macro inputs' hold
+# slack, so the plan runs again, and setup is repaired once more on the tree
+# as it then stands
+if {[plan_macro_clocks repaired]} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -10,6 +10,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+source flow/vt_recovery.tcl
+recover_slvt $vt_recovery_slack
 detailed_placement
 global_route -end_incremental
 

@@ -59,7 +59,16 @@ set port_leaf_additions 4
 set aclk_delay_buffer BUFx4_ASAP7_75t_L
 set aclk_delay_step 12
 set hold_margin 5
+# Sign-off's extraction read up to 4.4 ps less hold slack at the macro inputs
+# than the flow's (release 1.2 layout, run 028); the macro clock plan allows 5.
+set macro_hold_gap 5
+set macro_clock_max_levels 6
+set macro_feed_buffer BUFx4_ASAP7_75t_L
+set macro_setup_floor 20
 set setup_margin 0
+# SLVT cells with this much setup slack at global route go back to LVT
+# (flow/vt_recovery.tcl)
+set vt_recovery_slack 30
 
 # clock checks on the final layout
 set clock_slew_target 45
@@ -72,5 +81,7 @@ foreach flavour {L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$flavour }
 }
 
-# the speed grade's own settings, over the shared ones above
-source $::env(FLOW_GRADE_SETTINGS)
+# the speed grade's own settings over the shared ones above, where it has any
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

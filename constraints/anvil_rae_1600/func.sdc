@@ -1,8 +1,3 @@
-# Functional mode of the 1,600 MHz grade (signoff/anvil_rae_1600.toml). Only the
-# two clock periods and the reset pins' bound differ from constraints/func.sdc:
-# the outside delays stay at their picoseconds, so each register-to-pin budget
-# is 78 ps (core) or 156 ps (AXI4-Lite) shorter than in the 1,422 MHz grade.
-
 # clocks
 create_clock -name core_clk -period 625 [get_ports clk]
 create_clock -name axi_clk -period 1250 [get_ports aclk]
@@ -26,6 +21,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+# The outside delays below keep the 1,422 MHz grade's picoseconds, not its
+# share of the period: they are set by the wires and logic outside the block,
+# which do not get faster with the clock. Each register-to-pin budget is thus
+# 78 ps (core) or 156 ps (AXI4-Lite) shorter than in that grade.
 set core_outside [at_mean_arrival core_clk]
 set axi_outside [at_mean_arrival axi_clk]
 
