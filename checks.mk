@@ -74,7 +74,7 @@ run_steps = mkdir -p $(dir $(2)) && rm -f $(2) && failed=0; \
 # not depend on a layout, on 6, 6 and 3 threads.
 CI_THREADS := 6
 CI_GRADE_STEPS := eco check-route check-route-bad check-overflow check-overflow-bad check-vt check early equiv \
-  scan-capture scan-capture-bad
+  scan-capture scan-capture-bad hold-count hold-count-bad
 CI_COMMON_STEPS := units units-bad ci-signoff anvil_rae_1600:ci-signoff-bench check-vt-bad check-bad
 CI_LANES := $(GRADES:%=ci-grade-%) ci-common
 

@@ -83,3 +83,30 @@ hold-classes:
 	    $(call layout_script,scripts/hold_paths.tcl,$(LOGS)/hold_paths_$${mode}_$$corner.log) > /dev/null; done
 	python3 scripts/hold_classes.py $(HOLD) $(HOLD_MARGIN) > /dev/null
 	head -50 $(HOLD)/classes.rpt
+
+# Power by part (clock pins, clock tree, gates, flops, logic by name prefix,
+# hold buffers among them) from this grade's sign-off run in build/signoff
+.PHONY: power-parts
+power-parts:
+	@$(call need_files,build/signoff/$(GRADE)/report.json $(RESULTS_DIR)/8_final.v)
+	python3 scripts/power_parts.py build/signoff/$(GRADE) $(RESULTS_DIR)/8_final.v \
+	  signoff/$(GRADE).limits.toml $(dir $(BUILD))power_parts > /dev/null
+	head -22 $(dir $(BUILD))power_parts/summary.txt
+
+# Timing at the macros for the macro clock plan (scripts/macro_hold.tcl):
+# hold at FF on the flow's extraction and, once this grade's sign-off has
+# run, on sign-off's own; setup at SS into and out of the macros and at the
+# gates' enables on the flow's extraction. Reads the layout as it stands.
+SIGNOFF_FF_SPEF := build/signoff/$(GRADE)/parasitics/FF.spef
+# $(call macro_timing,CORNER,SPEF,REPORT)
+macro_timing = $(call need_files,$(RESULTS_DIR)/8_final.odb $(2)) && mkdir -p $(REPORTS_DIR) && \
+  MACRO_DESIGN=$(RESULTS_DIR)/8_final.odb MACRO_SPEF=$(2) MACRO_SDC=$(FUNC_SDC) MACRO_CORNER=$(1) \
+  MACRO_REPORT=$(REPORTS_DIR)/$(3) $(call layout_script,scripts/macro_hold.tcl,$(LOGS)/$(basename $(3)).log) | tail -3
+
+.PHONY: macro-timing macro-timing-signoff
+macro-timing:
+	@$(call macro_timing,fast,$(RESULTS_DIR)/8_final.spef,macro_fast.rpt)
+	@$(call macro_timing,slow,$(RESULTS_DIR)/8_final.spef,macro_slow.rpt)
+
+macro-timing-signoff:
+	@$(call macro_timing,fast,$(SIGNOFF_FF_SPEF),macro_fast_signoff.rpt)

@@ -5,7 +5,7 @@
 # project's own checks on each layout. The layouts are built one after the
 # other on the flow's pinned thread count, as in the release runs.
 SIGNOFF_FLAGS :=
-GRADE_CHECKS := scan-sim xcheck equiv check check-vt check-overflow check-route clocks
+GRADE_CHECKS := scan-sim xcheck equiv check check-vt check-overflow check-route clocks hold-count hold-classes power-parts macro-timing macro-timing-signoff
 SIGNOFF_STEPS := $(GRADES:%=%:all) $(GRADES:%=%:signoff-run) \
   $(foreach grade,$(GRADES),$(GRADE_CHECKS:%=$(grade):%))
 
