@@ -12,6 +12,8 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 source flow/vt_recovery.tcl
 recover_slvt $vt_recovery_slack
+source flow/reset_paths.tcl
+size_reset_paths BUFx12f_ASAP7_75t_L
 detailed_placement
 global_route -end_incremental
 
