@@ -12,7 +12,10 @@ specification. Rows P1 onward come from the review of the release 1.1 power
 changes (SRAM clock gating and its clock-tree step), which also read only the
 requirements and the specification. Rows G1 to G3 come from the review of
 the plan for the 1,600 MHz grade (``anvil_rae_1600``); the measurement of run
-023 and the layout of run 024 answer them. Each finding gives its concrete case. Where the case showed a
+023 and the layout of run 024 answer them. Rows H1 to H5 come from the
+review of the hold-buffer recovery plan of release 1.3; they were written
+into this table after the classification of run 028 had been read, and the
+layouts of run 029 and the closing sign-off of run 030 answer them. Each finding gives its concrete case. Where the case showed a
 fault, the table gives the fix and the test that failed before it; where it
 did not, the table says why.
 
@@ -552,3 +555,79 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
      - Sign-off power and bench checks of ``anvil_rae_1600`` in runs 026
        and 027 (the workload runs ``clk`` at 0.625 ns and ``aclk`` at 1.25 ns, as
        the mode signs them off).
+   * - H1
+     - The SLVT target contradicts the hold-buffer target. Removing 2,985
+       LVT buffers from 93,716 cells with 9,990 SLVT raises the share from
+       10.66% to 11.01%, and 3,694 from the 1,600 MHz grade raises 17.23% to
+       17.90%, both "above release 1.2" with no SLVT cell added.
+     - medium
+     - SLVT is held as a cell count: at most 9,990 and 17,033, the share
+       within the flow's 20% aim. The first layouts with the macro clock
+       plan came out at 10,436 and 20,000 SLVT cells (run 029, attempt a3),
+       since setup repair turned more cells to SLVT on a tree whose upper
+       nets the plan had loaded. With a small feed buffer, setup repaired
+       again after the plan's second pass, and SLVT cells with 30 ps of
+       setup slack at global route given back to LVT
+       (``flow/vt_recovery.tcl``), the layouts hold 6,602 and 11,392.
+     - ``make check-vt`` on both layouts, count and share (run 029, and the
+       closing run 030).
+   * - H2
+     - The macro clock advance leaves out the flow's 5 ps hold margin, so
+       each of up to 894 macro input pins at 0 ps of derived slack still
+       gets a buffer. The plan also called the 50 ps window derated, but the
+       constraints derate only the macro's cell delay, not its hold check.
+     - medium
+     - The lead is derived in the specification (Macro clock arrival) from
+       the 50 ps window (not derated), the 8 ps uncertainty, the derate
+       spread of the unshared clock path, the 5 ps margin and a 5 ps
+       allowance for the extraction gap, which run 028 measured at up to
+       4.4 ps at the macro inputs, less the launch path's clock-to-output
+       at FF (35.6 ps at least): about 40 ps. The flow moves each macro's
+       gate until its worst input's hold slack covers margin and gap.
+       Macro-input hold buffers fell from 3,511 and 4,472 to 77 and 65 on
+       the layouts of run 029 (attempt a3).
+     - Hold at FF on the 894 macro inputs, with the buffers left on them,
+       on the flow's and on sign-off's extraction (``make macro-timing``,
+       ``make macro-timing-signoff``), per grade, in runs 029 and 030.
+   * - H3
+     - The target rests on the larger of two conflicting counts. Run 019's
+       own figures bound scan links at about 1,300 buffers (3,606
+       cross-leaf links, 13% failing, 2.8 buffers each), so if row P2's 81
+       buffers at macro pins is right the levers reach far less than half,
+       and if run 019's 4,000 is right the macro lever alone must remove
+       about 1,700.
+     - medium
+     - The classification (run 028) counts 3,511 and 4,472 buffers on
+       macro inputs, 59% and 61% of all; row P2's 81 counted only buffers
+       whose output net reaches a macro pin (94 and 142 such), since the
+       chains sit between the launching register and the inverter that
+       drives the pin. Scan links hold 337 and 347. An advance of 40 and
+       50 ps frees 3,214 and 3,936 macro-input buffers, more than the
+       2,985 and 3,694 that half asks for, so the target stays at half of
+       release 1.2 (2,984 and 3,693).
+     - Classification run 028 of both release 1.2 layouts with the
+       committed count (``make hold-count``, ``make hold-classes``); the
+       same count on every layout of runs 029 and 030.
+   * - H4
+     - The margins row limited nothing: "a larger loss stands in the run
+       record" would let the 1,600 MHz grade go from +9.7 to +0.1 ps of
+       setup with a note.
+     - low
+     - The 3 ps is a limit of the job: setup at SS and hold at FF at least
+       +15.3 / +1.9 ps (``anvil_rae``) and +6.7 / +1.6 ps
+       (``anvil_rae_1600``) in func, and the recorded shift figures less
+       3 ps. The first plan layouts missed func setup (+5.8 and +5.9 ps on
+       port paths, run 029 attempt a3) and were not kept.
+     - Sign-off timing of both grades (``signoff run --only slack`` on each
+       candidate layout in run 029; the closing run 030).
+   * - H5
+     - The plan held port registers to 5% of the period (35.15 and
+       31.25 ps), looser than the specification's 30 ps; the 1,600 MHz
+       grade is at 27.1 ps and the tree change retaps gates beside the fill
+       port registers.
+     - low
+     - Port registers are read against the specification's 30 ps at every
+       step, beside sign-off's 5%. The plan hangs the macro gates on feed
+       buffers higher in the tree, away from the fill port registers' leaves.
+     - Flow clock report (``make clocks``) of both layouts at SS and FF in
+       runs 029 and 030.

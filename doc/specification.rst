@@ -450,6 +450,54 @@ most 1,500 flops: chain 15 holds the ``axi_clk`` domain and chains 0 to 14
 the core domain, so no chain crosses a clock. The scan outputs pass through
 an AND with ``scan_en`` and are constant in ``func``.
 
+Macro clock arrival
+-------------------
+
+Every macro input comes from a register beside the macro, whose next value
+must not reach the pin inside the macro's hold window after the macro's
+clock. At FF, with the launch clock early and the macro clock late, the hold
+slack of such an input without hold buffers is
+
+   slack = L + t_co - W - U - D
+
+where L is the lead of the macro clock before the launching register's clock
+(both early), t_co the clock-to-output from the register's clock pin to the
+macro pin, W = 50 ps the macro's hold time (its typical-only view; the 10%
+macro derate of the constraints acts on the macro's cell delays, not on this
+check), U = 8 ps the hold uncertainty, and D the late-minus-early spread of
+the macro's unshared clock path, which reconvergence credit does not remove
+(5% each way of about 60 to 80 ps, so 6 to 8 ps). The flow must leave its
+hold margin M = 5 ps and the gap G between its own extraction and sign-off's,
+up to 4.4 ps at the macro inputs of release 1.2 (5 ps allowed), so that no
+buffer is needed where
+
+   L >= W + U + D + M + G - t_co = 76 ps - t_co.
+
+On release 1.2, t_co at FF was 35.6 ps at least (clock-to-QN and wire),
+43.6 ps at the 5th percentile and 55.7 ps at the median (QN, the inverter
+that restores the polarity, and wire; run 028). The input with the shortest
+path thus needs the macro clock about 40 ps ahead of its register, and the
+median input about 20 ps ahead. In release 1.2 the macros arrived after
+their registers instead (median 35.7 ps at FF, 3,511 and 4,472 hold
+buffers).
+
+The flow plans the lead per macro from its own shortest input rather than
+from one figure: after the tree is built, and again after setup repair, it
+moves each macro's gate up the register tree one level at a time until the
+worst hold slack at the macro's inputs covers M + G. From the first move a
+clock buffer (``macro_feed_buffer``) beside the tree buffer drives the wire
+down to the gate at the macro, so that the tree's upper nets carry one
+buffer input and no long wire. A level is taken back where setup into the
+macro or at its gate's enable would fall under 20 ps at SS
+(``macro_setup_floor``). Levels are 15 to 30 ps apart at FF, so a macro
+ends up to one level ahead of its need.
+
+The price is setup at SS into the macros (edge 2 to 3) and at the 19 gate
+enables, which lose what the macro clock gains; the read path out of the
+macros (edge 3 to 4) gains it. Hold at the registers that capture the read
+data is not at risk, since the macro's clock-to-output at FF is far above
+any hold requirement.
+
 Memories
 ========
 
