@@ -118,10 +118,13 @@ and 190 ps in release 1.0), and the top balances its own registers that
 talk to the block to it.
 
 Each SRAM is clocked through a clock gate that its own enable opens, so a
-macro sees only the edges at which it reads or writes. Gate and driver are
-fed one level up the block's tree and arrive within the spread of the
-register clocks at every corner. The gates are internal and change nothing
-at the pins.
+macro sees only the edges at which it reads or writes. From release 1.3 each
+gate is fed through a buffer from higher up the block's tree, so that the
+macro clock leads the registers that drive the macro's inputs by what the
+macro's hold window asks for (``doc/specification.rst``, Macro clock
+arrival): the macros arrive 27 to 109 ps before the mean register arrival at
+SS in the 1,422 MHz layout and 51 to 93 ps before it in the 1,600 MHz one
+(run 030). The gates are internal and change nothing at the pins.
 
 Resets
 ======

@@ -144,8 +144,8 @@ layout           ``anvil_rae``           ``anvil_rae_1600``
 ================ ======================= =======================
 release 1.2      banks +7.5 to +27.0 ps; banks +6.5 to +54.1 ps
                  all -57.6 to +27.0 ps
-release 1.3 (a6) -118.8 to -30.4 ps      -98.7 to -59.3 ps
-                 (a3 figures)            (a3 figures)
+release 1.3 (a6) -108.5 to -27.5 ps      -93.3 to -51.4 ps
+                 (FF: -63.0 to -17.8)    (FF: -57.3 to -35.9)
 ================ ======================= =======================
 
 In release 1.2 the 1,600 MHz banks 3, 6, 7, 10, 11 and 14 (+45.0 to
@@ -155,8 +155,8 @@ than four banks (+13.2 to +22.4 ps on the busiest). The spread came from
 that shared net's load; the plan's feed buffers take the gates off the
 register tree's nets.
 
-Price and gain at the macros (``make macro-timing``, flow extraction, a5
-layouts; release 1.2 in brackets):
+Price and gain at the macros (``make macro-timing``, flow extraction, the a5
+layouts, whose clock stage a6 shares; release 1.2 in brackets):
 
 ============================== ======================= =======================
 check                          ``anvil_rae``           ``anvil_rae_1600``
@@ -175,8 +175,9 @@ setup floor of its gate's enable and keeps buffers on its inputs; on its
 way back from the floor, the plan leaves the feed buffer in place, which
 makes that macro one buffer later than before the plan (a known weakness).
 
-Port registers (``make clocks``, a6): ``anvil_rae`` -5.5 to +6.9 ps from the
-mean at SS and -2.3 to +4.2 ps at FF; ``anvil_rae_1600`` -11.2 to +16.7 ps
-and -6.7 to +8.5 ps, within the specification's 30 ps (release 1.2: 12.9
-and 27.1 ps at worst). SRAM clock pin slew at TT 51.8 and 51.4 ps (limit
-60 ps; 49.2 and 43.6 ps in release 1.2).
+Port registers (``make clocks`` in run 030, a6): ``anvil_rae`` -5.2 to
++6.9 ps from the mean at SS and -2.0 to +4.2 ps at FF; ``anvil_rae_1600``
+-11.2 to +15.8 ps and -6.6 to +8.0 ps, within the specification's 30 ps
+(release 1.2: 12.9 and 27.1 ps at worst). SRAM clock pin slew at TT 51.0
+and 51.7 ps (limit 60 ps, the flow's aim 45 ps; 49.2 and 43.6 ps in release
+1.2), one pin over the aim in each grade.
