@@ -28,8 +28,8 @@ proc size_reset_paths {cell} {
   if {[llength $slew_buffers]} { remove_buffers {*}$slew_buffers }
   set master [[ord::get_db] findMaster $cell]
   set sized 0
-  foreach inst_ref [get_fanout -from [get_ports {rst_n aresetn}] -only_cells] {
-    set inst [[ord::get_db_block] findInst [get_full_name $inst_ref]]
+  foreach name [reset_path_cells] {
+    set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
     if {[[$inst getMaster] getName] ne $cell} {
       $inst swapMaster $master
