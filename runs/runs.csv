@@ -28,7 +28,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,clock_slew_tt_ps,po
 025-ci-two-grades-2,68c0029,ci,,,,,,,,,
 027-release-1-2,1bb9863,signoff,9.7,0.0,4.6,0,0,,31.5,27.1,
 027-release-1-2-ci,8f0665e,ci,,,,,,,,,
-028-hold-buffer-classes,261d573,measure,,,,,,,,,
+028-hold-buffer-classes,c79df9b,measure,,,,,,,,,
 029-hold-buffer-recovery,254cace,groute,,,,,,,,,
 030-signoff-1-3,254cace,signoff,16.3,0.0,5.5,0,0,,29.0,6.2,4.6
 030-signoff-1-3-1600,254cace,signoff,9.2,0.0,7.0,0,0,,29.3,15.2,7.6
