@@ -15,7 +15,7 @@ the plan for the 1,600 MHz grade (``anvil_rae_1600``); the measurement of run
 023 and the layout of run 024 answer them. Rows H1 to H5 come from the
 review of the hold-buffer recovery plan of release 1.3; they were written
 into this table after the classification of run 028 had been read, and the
-layouts of run 029 and the closing sign-off of run 030 answer them. Each finding gives its concrete case. Where the case showed a
+layouts of run 029 and the closing sign-off runs 030 and 031 answer them. Each finding gives its concrete case. Where the case showed a
 fault, the table gives the fix and the test that failed before it; where it
 did not, the table says why.
 
@@ -568,9 +568,10 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
        nets the plan had loaded. With a small feed buffer, setup repaired
        again after the plan's second pass, and SLVT cells with 30 ps of
        setup slack at global route given back to LVT
-       (``flow/vt_recovery.tcl``), the layouts hold 6,602 and 11,392.
+       (``flow/vt_recovery.tcl``), the layouts hold 6,602 and 11,392
+       (6,596 and 11,380 in the closing runs 030 and 031).
      - ``make check-vt`` on both layouts, count and share (run 029, and the
-       closing run 030).
+       closing runs 030 and 031).
    * - H2
      - The macro clock advance leaves out the flow's 5 ps hold margin, so
        each of up to 894 macro input pins at 0 ps of derived slack still
@@ -588,7 +589,7 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
        the layouts of run 029 (attempt a3).
      - Hold at FF on the 894 macro inputs, with the buffers left on them,
        on the flow's and on sign-off's extraction (``make macro-timing``,
-       ``make macro-timing-signoff``), per grade, in runs 029 and 030.
+       ``make macro-timing-signoff``), per grade, in runs 029, 030 and 031.
    * - H3
      - The target rests on the larger of two conflicting counts. Run 019's
        own figures bound scan links at about 1,300 buffers (3,606
@@ -607,7 +608,7 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
        release 1.2 (2,984 and 3,693).
      - Classification run 028 of both release 1.2 layouts with the
        committed count (``make hold-count``, ``make hold-classes``); the
-       same count on every layout of runs 029 and 030.
+       same count on every layout of runs 029 to 031.
    * - H4
      - The margins row limited nothing: "a larger loss stands in the run
        record" would let the 1,600 MHz grade go from +9.7 to +0.1 ps of
@@ -619,7 +620,7 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
        3 ps. The first plan layouts missed func setup (+5.8 and +5.9 ps on
        port paths, run 029 attempt a3) and were not kept.
      - Sign-off timing of both grades (``signoff run --only slack`` on each
-       candidate layout in run 029; the closing run 030).
+       candidate layout in run 029; the closing runs 030 and 031).
    * - H5
      - The plan held port registers to 5% of the period (35.15 and
        31.25 ps), looser than the specification's 30 ps; the 1,600 MHz
@@ -630,4 +631,4 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
        step, beside sign-off's 5%. The plan hangs the macro gates on feed
        buffers higher in the tree, away from the fill port registers' leaves.
      - Flow clock report (``make clocks``) of both layouts at SS and FF in
-       runs 029 and 030.
+       runs 029, 030 and 031.

@@ -112,10 +112,11 @@ against the 21 ps setup and 8 ps hold uncertainty of the block's budgets.
 
 Port delays count from the mean clock arrival at the block's registers, not
 from the clock pins. The models carry the insertion delay of each clock
-(at SS a mean arrival of 305 ps for ``core_clk`` and 344 ps for
-``axi_clk``, at FF 184 ps and 202 ps, in run 020, against 294, 323, 177
-and 190 ps in release 1.0), and the top balances its own registers that
-talk to the block to it.
+(in release 1.3, run 031, ``make clocks``: at SS a mean arrival of 307 ps
+for ``core_clk`` and 344 ps for ``axi_clk``, at FF 185 ps and 201 ps; in
+the 1,600 MHz grade 284, 329, 175 and 192 ps; release 1.1 had 305, 344, 184
+and 202 ps in run 020), and the top balances its own registers that talk to
+the block to it.
 
 Each SRAM is clocked through a clock gate that its own enable opens, so a
 macro sees only the edges at which it reads or writes. From release 1.3 each
@@ -123,8 +124,8 @@ gate is fed through a buffer from higher up the block's tree, so that the
 macro clock leads the registers that drive the macro's inputs by what the
 macro's hold window asks for (``doc/specification.rst``, Macro clock
 arrival): the macros arrive 27 to 109 ps before the mean register arrival at
-SS in the 1,422 MHz layout and 51 to 93 ps before it in the 1,600 MHz one
-(run 030). The gates are internal and change nothing at the pins.
+SS in the 1,422 MHz layout and 51 to 94 ps before it in the 1,600 MHz one
+(run 031). The gates are internal and change nothing at the pins.
 
 Resets
 ======
