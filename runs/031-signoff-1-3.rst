@@ -88,8 +88,9 @@ Macro clock arrival against the mean register arrival (``make clocks``):
 ``anvil_rae_1600``; SRAM clock-pin slew at TT at worst 51.6 ps in both
 (limit 60 ps; one pin over the flow's 45 ps aim in each).
 
-The hold-buffer classes (``make hold-classes``) are those of run 029's
-table within two buffers a class; the counts are the same as run 030's.
+The hold-buffer classes (``make hold-classes``), summed into the rows of
+run 029's table, equal its release 1.3 columns (the layouts of run 030) in
+every row; the totals are run 030's.
 
 Power by part
 -------------
