@@ -4,7 +4,9 @@ READBACK := $(BUILD)/readback
 
 .PHONY: views readback readback-lef readback-liberty readback-netlist readback-bad picture
 
-views: $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.sdc))
+
+views: $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib)) $(VIEW_SDCS)
 
 # The views are written on four threads, beside other work. Private, so that
 # a flow stage built on their behalf keeps its own count.
@@ -35,12 +37,15 @@ $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef
 	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/view_inputs/func.sdc VIEW_LIBERTY=$@ \
 	  $(call layout_script,flow/views.tcl,$(LOGS)/views_$*.log)
 
-# constraints of each mode, as read on the final layout at both corners
+# constraints of each mode and corner, as read on the final layout, a corner
+# per session
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
 .SECONDEXPANSION:
-$(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.spef $$(MODE_SDC_$$*) flow/view_constraints.tcl \
-    flow/libraries.tcl
+$(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.spef $$(MODE_SDC_$$(call view_mode,$$*)) \
+    flow/view_constraints.tcl flow/libraries.tcl
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_SDC=$(MODE_SDC_$*) VIEW_CONSTRAINTS=$@ \
+	VIEW_SDC=$(MODE_SDC_$(call view_mode,$*)) VIEW_CORNER=$(call view_corner,$*) VIEW_CONSTRAINTS=$@ \
 	  openroad -exit -no_splash -threads 4 -log $(LOGS)/views_$*.log flow/view_constraints.tcl
 
 # flat timing of the final layout with the project's constraints, a mode and
@@ -74,12 +79,12 @@ readback_liberty_steps = for corner in $(VIEW_CORNERS); do \
   $(call readback_liberty,$${corner},$(VIEWS)/$(DESIGN)_$${corner}.lib,$(LOGS)/readback_liberty_$${corner}.log) || failed=1; \
   done;
 readback_netlist_steps = for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-  $(call readback_netlist,$${mode},$${corner},$(VIEWS)/$(DESIGN)_$${mode}.sdc,$(LOGS)/readback_netlist_$${mode}_$${corner}.log) || failed=1; \
+  $(call readback_netlist,$${mode},$${corner},$(VIEWS)/$(DESIGN)_$${mode}_$${corner}.sdc,$(LOGS)/readback_netlist_$${mode}_$${corner}.log) || failed=1; \
   done; done;
 
 LEF_READBACK_INPUTS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds
 LIBERTY_READBACK_INPUTS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(READBACK)/flat_func_%.txt)
-NETLIST_READBACK_INPUTS := $(addprefix $(VIEWS)/$(DESIGN),.v .spef $(VIEW_MODES:%=_%.sdc)) $(FLAT_FIGURES)
+NETLIST_READBACK_INPUTS := $(addprefix $(VIEWS)/$(DESIGN),.v .spef) $(VIEW_SDCS) $(FLAT_FIGURES)
 
 readback: $(LEF_READBACK_INPUTS) $(LIBERTY_READBACK_INPUTS) $(NETLIST_READBACK_INPUTS)
 	@mkdir -p $(LOGS)
@@ -103,7 +108,7 @@ readback-netlist: $(NETLIST_READBACK_INPUTS)
 # The same read-back on broken copies of the views, each of which it must
 # reject: a pin moved off its edge, a model with the setup of a box port input
 # raised, and constraints with a shorter core clock period.
-readback-bad: $(addprefix $(VIEWS)/$(DESIGN),.lef .gds _slow.lib .v .spef _func.sdc) \
+readback-bad: $(addprefix $(VIEWS)/$(DESIGN),.lef .gds _slow.lib .v .spef _func_slow.sdc) \
     $(READBACK)/flat_func_slow.txt
 	@mkdir -p $(LOGS) $(READBACK)/bad
 	tests/cases/break_views.tcl $(VIEWS) $(READBACK)/bad $(DESIGN)
@@ -111,7 +116,7 @@ readback-bad: $(addprefix $(VIEWS)/$(DESIGN),.lef .gds _slow.lib .v .spef _func.
 	  $(LOGS)/readback_lef_bad.log,pin_edge pin_match)
 	@$(call expect_rejection,$@,$(call readback_liberty,slow,$(READBACK)/bad/$(DESIGN)_slow.lib,$(LOGS)/readback_liberty_bad.log), \
 	  $(LOGS)/readback_liberty_bad.log,port_slack)
-	@$(call expect_rejection,$@,$(call readback_netlist,func,slow,$(READBACK)/bad/$(DESIGN)_func.sdc,$(LOGS)/readback_netlist_bad.log), \
+	@$(call expect_rejection,$@,$(call readback_netlist,func,slow,$(READBACK)/bad/$(DESIGN)_func_slow.sdc,$(LOGS)/readback_netlist_bad.log), \
 	  $(LOGS)/readback_netlist_bad.log,setup)
 
 # layout pictures for the documents, from the final DEF

@@ -62,13 +62,17 @@ file                         content
 ``anvil_rae.spef``           parasitics of the final layout
 ``anvil_rae_slow.lib``       timing model at SS (0.63 V, 100 C)
 ``anvil_rae_fast.lib``       timing model at FF
-``anvil_rae_func.sdc``,      constraints of each mode, written from
-``anvil_rae_shift.sdc``      the grade's constraints
+``anvil_rae_func_slow.sdc``  constraints of each mode (``func``, ``shift``)
+and three more               at each corner (``slow``, ``fast``), written from
+                             the grade's constraints
 ============================ ==================================================
 
 Each timing model is written in a session of its own with only its corner
 loaded, and from constraints without the driving cells, so that the cell
-that drives the clock pin is not counted twice at the top. ``make readback``
+that drives the clock pin is not counted twice at the top. The constraints
+are written a corner per session too, because their port delays count from
+the register nearest the mean clock arrival, which is a different register
+at SS and at FF. A top reads the file of the corner that it times. ``make readback``
 reads every view back in a session of its own, as an integrator would, and
 compares it with the flat layout (run 016). The models' delay arcs carry no
 derate, while their setup and hold checks do, so the top applies its own 5%

@@ -5,12 +5,12 @@ set results $::env(RESULTS_DIR)
 
 read_abstracts $platform
 
-# both corners, so that the reference pins of the port budgets sit at the
-# mean clock arrival at either
-define_corners slow fast
-foreach corner {slow fast} {
-  read_timing_views $platform $corner $corner
-}
+# one corner per session
+# With both corners loaded, the reference pins of the port budgets were picked
+# from arrivals of both, and sat up to 2 ps from the mean at the fast corner.
+set corner $::env(VIEW_CORNER)
+define_corners $corner
+read_timing_views $platform $corner $corner
 read_def $results/8_final.def
 
 # the mode's constraints on the extracted layout

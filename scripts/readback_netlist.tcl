@@ -12,11 +12,8 @@ if {[dict get $flat mode] ne $mode || [dict get $flat corner] ne $corner} {
   exit 1
 }
 
-# Tolerance of the worst slack against flat timing. The delivered constraints
-# name one reference pin for both corners, where the project's constraints
-# pick the register nearest the mean at the corner in hand, and the two
-# registers' arrivals differ by a picosecond or two.
-set tolerance 2.0
+# tolerance of the worst slack against flat timing, for rounding only
+set tolerance 0.05
 
 read_timing_views $platform $corner
 read_verilog $netlist

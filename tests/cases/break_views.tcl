@@ -73,10 +73,10 @@ spill $out/${design}_slow.lib $text
 puts "break_views: raised the setup of $raised by 40 ps"
 
 # faster clock
-set lines [split [slurp $views/${design}_func.sdc] \n]
+set lines [split [slurp $views/${design}_func_slow.sdc] \n]
 set index [lsearch -regexp $lines {^create_clock .*-period }]
-if {$index < 0} { error "no clock in $views/${design}_func.sdc" }
+if {$index < 0} { error "no clock in $views/${design}_func_slow.sdc" }
 regexp {^(create_clock .*-period )(\S+)(.*)$} [lindex $lines $index] -> head period tail
 lset lines $index "$head[format %.4f [expr {$period * 0.95}]]$tail"
-spill $out/${design}_func.sdc [join $lines \n]
+spill $out/${design}_func_slow.sdc [join $lines \n]
 puts "break_views: [lindex $lines $index]"
