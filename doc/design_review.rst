@@ -9,18 +9,20 @@ the review of the plan, rows C1 to C7 are the architecture changes made
 after it, rows S1 to S4 come from the review of C1 to C3, and rows S5 to S15
 from a review of C4 to C7 that read only the requirements and the
 specification. Rows P1 onward come from the review of the release 1.1 power
-changes (SRAM clock gating and its clock-tree step), which also read only the
-requirements and the specification. Rows G1 to G3 come from the review of
-the plan for the 1,600 MHz grade (``anvil_rae_1600``); the measurement of run
-023 and the layout of run 024 answer them. Rows H1 to H5 come from the
+changes (SRAM clock gating and its clock-tree step), which also read only
+the requirements and the specification. Rows G1 to G3 come from the review
+of the plan for the 1,600 MHz grade (``anvil_rae_1600``); the measurement of
+run 023 and the layout of run 024 answer them. Rows H1 to H5 come from the
 review of the hold-buffer recovery plan of release 1.3; they were written
 into this table after the classification of run 028 had been read, and the
-layouts of run 029 and the closing sign-off runs 030 and 031 answer them. Each finding gives its concrete case. Where the case showed a
-fault, the table gives the fix and the test that failed before it; where it
-did not, the table says why.
+layouts of run 029 and the closing sign-off runs 030 and 031 answer them.
+Each finding gives its concrete case. Where the case showed a fault, the
+table gives the fix and the test that failed before it; where it did not,
+the table says why.
 
 The last column names the bench run that covers the row (by its ``test``
-plusarg, running the cases of ``tests/cases/``) or the flow run. The results of these runs are recorded with the runs, not here.
+plusarg, running the cases of ``tests/cases/``) or the flow run. The results
+of these runs are recorded with the runs, not here.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +410,8 @@ plusarg, running the cases of ``tests/cases/``) or the flow run. The results of 
        differs: it holds after an edge without a read, where the model gave
        unknown. No consumer takes it then (see P7).
      - Sign-off bench group on the changed RTL: 16 of 16 pass, with the
-       point rate of release 1.0, 1.3013 (``test=workload``). Four-state run after reset (``make xcheck``)
-       passes. Equivalence of the final netlist with the gates taken as
+       point rate of release 1.0, 1.3013 (``test=workload``). Four-state
+       run after reset (``make xcheck``) passes. Equivalence of the final netlist with the gates taken as
        enables in the release 1.1 sign-off run.
    * - P4
      - The port-register step of the tree moves a register more than 20 ps
