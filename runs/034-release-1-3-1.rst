@@ -64,3 +64,28 @@ seed         ``anvil_rae``   ``anvil_rae_1600``
 With seed 11 (run 031) and the release draws, the release 1.3 layouts have
 now passed DRC on four draws of 89 of the 441 windows each; windows that no
 draw took have not been checked.
+
+The release commit 6ece3b5 adds ``README.rst`` and ``runs/`` to
+1e32f6b, and one line of ``tools/README.rst`` (commit d072b1b).
+
+CI
+--
+
+``.ci/run`` (``make ci``) in a fresh clone of the release commit 6ece3b5
+with an empty ``HOME`` and an empty build folder passed all 32 steps in
+26.7 minutes of wall time (1,603 s). Step times in seconds:
+
+.. code-block:: text
+
+   anvil_rae: eco 325, check-route 46, check-route-bad 12, check-overflow 0,
+     check-overflow-bad 1, check-vt 1, check 2, early 411, equiv 67,
+     scan-capture 316, scan-capture-bad 295, hold-count 4, hold-count-bad 0
+   anvil_rae_1600: eco 452, check-route 45, check-route-bad 14,
+     check-overflow 1, check-overflow-bad 1, check-vt 1, check 2, early 392,
+     equiv 73, scan-capture 312, scan-capture-bad 306, hold-count 4,
+     hold-count-bad 0
+   common: units 8, units-bad 1, ci-signoff 1269,
+     anvil_rae_1600:ci-signoff-bench 220, check-vt-bad 0, check-bad 0
+
+The CI layouts count the same hold buffers as run 031 (2,455 of 90,177 and
+3,118 of 94,598).
