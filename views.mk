@@ -53,8 +53,8 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.spef
 $(READBACK)/flat_%.txt: $(RESULTS_DIR)/8_final.def $(RESULTS_DIR)/8_final.spef scripts/readback_flat.tcl \
     scripts/readback_common.tcl $(foreach mode,$(VIEW_MODES),$(MODE_SDC_$(mode)))
 	@mkdir -p $(@D) $(LOGS)
-	READBACK_MODE=$(firstword $(subst _, ,$*)) READBACK_CORNER=$(lastword $(subst _, ,$*)) \
-	  READBACK_SDC=$(MODE_SDC_$(firstword $(subst _, ,$*))) READBACK_DEF=$< READBACK_SPEF=$(RESULTS_DIR)/8_final.spef READBACK_FIGURES=$@ \
+	READBACK_MODE=$(call view_mode,$*) READBACK_CORNER=$(call view_corner,$*) \
+	  READBACK_SDC=$(MODE_SDC_$(call view_mode,$*)) READBACK_DEF=$< READBACK_SPEF=$(RESULTS_DIR)/8_final.spef READBACK_FIGURES=$@ \
 	  openroad -exit -no_splash -threads 4 -log $(LOGS)/readback_flat_$*.log scripts/readback_flat.tcl
 
 # $(call readback_lef,LEF,LOG)

@@ -72,11 +72,11 @@ loaded, and from constraints without the driving cells, so that the cell
 that drives the clock pin is not counted twice at the top. The constraints
 are written a corner per session too, because their port delays count from
 the register nearest the mean clock arrival, which is a different register
-at SS and at FF. A top reads the file of the corner that it times. ``make readback``
-reads every view back in a session of its own, as an integrator would, and
-compares it with the flat layout (run 016). The models' delay arcs carry no
-derate, while their setup and hold checks do, so the top applies its own 5%
-OCV derate to the arcs.
+at SS and at FF. A top reads the file of the corner that it times. ``make
+readback`` reads every view back in a session of its own, as an integrator
+would, and compares it with the flat layout (run 016). The models' delay
+arcs carry no derate, while their setup and hold checks do, so the top
+applies its own 5% OCV derate to the arcs.
 
 The SRAMs have a typical timing view only, so every path through them is an
 estimate, timed with a 10% derate on the SRAM cells at SS and FF. Their power
