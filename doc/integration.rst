@@ -151,7 +151,9 @@ The interface specification gives the exact behaviour. The DMA channel on
 the ``fill_`` ports, the proposal unit on the ``box_`` ports and the mask
 head on the ``res_`` ports must share ``rst_n`` with the block, so that a
 transfer cut by a core reset is dropped on both sides. The ``s_axi_`` master
-may keep its own reset.
+must share ``aresetn`` with the block, as the AMBA AXI and ACE Protocol
+Specification (Clock and reset) gives an interface one reset, so that an
+access cut by an AXI reset is dropped on both sides.
 
 Power
 =====

@@ -286,14 +286,14 @@ Box port
    * - [63:48]
      - y2
 
-``box_ready`` is high only while a batch takes proposals, from the start of
-the batch until the beat with ``box_last`` or the 256th box, whichever comes
-first. Boxes are numbered 0 to 255 in arrival order, and this index is
-reported as ``res_box``. A beat after the 256th box is not taken in the
-current batch. A batch holds at least one box. Any coordinate values are
-accepted: zero-width, zero-height and inverted boxes are processed as one
-pixel wide or high, and boxes wholly or partly off the map give zeroed
-points.
+``box_ready`` is high only while a batch takes proposals, from the ``clk``
+cycle after the core takes the start until the beat with ``box_last`` or the
+256th box, whichever comes first. Boxes are numbered 0 to 255 in arrival
+order, and this index is reported as ``res_box``. A beat after the 256th box
+is not taken in the current batch. A batch holds at least one box. Any
+coordinate values are accepted: zero-width, zero-height and inverted boxes
+are processed as one pixel wide or high, and boxes wholly or partly off the
+map give zeroed points.
 
 Fill requests and fill stream
 =============================
@@ -461,10 +461,10 @@ A map height or width written as 0 is stored as 1, and one above 1024 as
 1024, so reads return the value in use.
 
 BUSY is 1 from the cycle the core takes a start until the last result beat
-of the batch has been accepted. DONE is set by the end of each batch, after
-BUSY has fallen, and stays set until it is cleared or the AXI domain is
-reset. ``irq`` is ``DONE & IRQ_ENABLE[0]`` registered once in the ``aclk``
-domain.
+of the batch has been accepted. DONE is set within 3 ``clk`` cycles after
+the last result beat is accepted, after BUSY has fallen, and stays set until
+it is cleared or the AXI domain is reset. ``irq`` is
+``DONE & IRQ_ENABLE[0]`` registered once in the ``aclk`` domain.
 
 The three counters are cleared when the core takes a start and by a core
 reset, and hold their values after the batch. BOXES counts accepted boxes.
@@ -480,9 +480,12 @@ AXI4-Lite behaviour
 Write address and write data can arrive in either order. The slave executes
 writes one at a time in order, each once its address and data are both held
 and the previous write response has been accepted. Reads are executed one at
-a time in the same way, independently of writes. ``s_axi_rresp`` is always
-OKAY. ``s_axi_bresp`` is OKAY except for a START cancelled by a core reset
-(see Resets).
+a time in the same way, independently of writes. The slave offers a write or
+read response one ``aclk`` cycle after the last handshake that its access
+waits for (its address and data, and the acceptance of the previous
+response), and the write response to a START to an idle core one ``aclk``
+cycle later still. ``s_axi_rresp`` is always OKAY. ``s_axi_bresp`` is OKAY
+except for a START cancelled by a core reset (see Resets).
 
 A write of 1 to START while the core is idle hands the start to the core, and
 its write response is given only when the core has taken it. The core copies
@@ -496,7 +499,9 @@ Either reset must be held low for at least 8 ``aclk`` cycles (16 ``clk``
 cycles), and both clocks must run during it, because the flops behind each
 reset synchronizer reset on clock edges. Shorter resets are not supported.
 The DMA channel, the proposal unit and the mask head share ``rst_n`` with the
-block, so a transfer cut by a core reset is dropped on both sides.
+block, so a transfer cut by a core reset is dropped on both sides. The
+``s_axi_`` master shares ``aresetn`` with the block, so an access cut by an
+AXI reset is dropped on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -509,13 +514,16 @@ block, so a transfer cut by a core reset is dropped on both sides.
        ``fill_ready`` and ``res_valid`` are low. ``s_axi_awready``,
        ``s_axi_wready`` and ``s_axi_arready`` fall within 3 ``aclk`` edges,
        because the core reset reaches the AXI4-Lite domain only through its
-       synchronous copy. An access accepted in those edges completes, and a
-       START among them gets SLVERR. The running
+       synchronous copy. An access accepted in those edges completes, a read
+       among them can return BUSY and the counters from before the reset,
+       and a START among them gets SLVERR. The running
        batch ends and all of its state is cleared: boxes, order, passes,
        lanes, retry slots, fill jobs and output buffers. CYCLES, POINTS and
-       BOXES read 0 and BUSY reads 0. A START waiting for the core is
-       cancelled, gets SLVERR and starts no batch. A done transfer in
-       progress is cancelled, so DONE is not set for the ended batch. CONFIG,
+       BOXES read 0 and BUSY reads 0. A START whose response is pending
+       gets SLVERR, or OKAY if the core took it before the reset reached the
+       AXI4-Lite domain. No batch runs past the reset. A done transfer that
+       has not set DONE by the second ``clk`` edge after the fall is
+       cancelled, so DONE is not set for the ended batch. CONFIG,
        IRQ_ENABLE, the maps, DONE and START_IGNORED keep their values, and a
        read or write accepted before the reset gets its response.
    * - ``aresetn`` alone

@@ -144,9 +144,9 @@ All arithmetic is integer and unsigned unless stated. Box coordinates are
 2^(2 + lvl), and ``P`` is the pooled size. ``H`` and ``W`` are the map height
 and width of the box's level in pixels.
 
-1. Size: ``w = x2 - x1`` and ``h = y2 - y1`` as signed 12.4 values. A value
-   below 16 (one pixel) is replaced by 16, so zero-width, zero-height and
-   inverted boxes take one pixel.
+1. Size: ``w = x2 - x1`` and ``h = y2 - y1`` as exact signed differences
+   (17 bits). A value below 16 (one pixel) is replaced by 16, so zero-width,
+   zero-height and inverted boxes take one pixel.
 
 2. Level: ``area = w * h`` in 1/256 pixel^2. The level is 0 if
    ``area < 112^2 * 256``, 1 if ``area < 224^2 * 256``, 2 if
@@ -556,7 +556,8 @@ rate of the design itself, and the measured rate sets the lane count (run
 
 ====== ========== ================= ================= ==========
 lanes  model      measured          measured          cells
-       (40% fill) workload          pooled 14
+       (40% fill) workload          pooled 14 (case
+                                    ``pooled14``)
 ====== ========== ================= ================= ==========
 5      1.01       1.129             1.009             73,821
 6      1.17       1.301             1.156             82,248
@@ -566,12 +567,12 @@ lanes  model      measured          measured          cells
 The target is 1.2 points a cycle on the sustained workload, fill included.
 Five lanes miss it, and 6 lanes reach it nearest to 80,000 cells. The cell
 counts are those before the index rewrite of the lane's small arrays, which
-added 445 cells at 6 lanes. The sustained workload is a
-batch of 256 proposals drawn as a detector's are (log-uniform sizes from 32
-to 512 pixels, aspect ratios 1:2, 1:1 and 2:1, centres uniform) on a
-1024 x 1024 image, pooled 7. In the reference model it has 274 passes,
-111,573 points and 27,143 fill beats in one channel group, that is about
-80,000 cycles at 1.4 points a cycle with fill in about 34% of them
+added 445 cells at 6 lanes. The sustained workload is a batch of 256
+proposals drawn as a detector's are (log-uniform sizes from 32 to 512
+pixels, aspect ratios 1:2, 1:1 and 2:1, centres uniform, not clipped to the
+image) on a 1024 x 1024 image, pooled 7. In the reference model it has 274
+passes, 111,573 points and 27,143 fill beats in one channel group, that is
+about 80,000 cycles at 1.4 points a cycle with fill in about 34% of them
 (``model/gen_cases.py``, case ``workload``). The bench measures the rate as
 points per cycle from the first fill beat to the last result beat.
 
@@ -580,7 +581,7 @@ Two limits lie outside the table. With 1 x 1 grids (small boxes at pooled
 This equals the streaming limit of the output buffers, so above 8 lanes the
 result port, not the lanes, sets the rate for such boxes.
 Boxes whose points all read the same four pixels put every lane on the same
-four banks, so they run at about one point a cycle whatever the lane count.
+four banks, so they reach at most one point a cycle whatever the lane count.
 
 Floorplan and clocking
 ======================
