@@ -132,15 +132,37 @@ $(REPORTS_DIR)/clocks_%.rpt: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.s
 	CLOCKS_DESIGN=$(RESULTS_DIR)/8_final.odb CLOCKS_SPEF=$(RESULTS_DIR)/8_final.spef CLOCKS_CORNER=$* CLOCKS_REPORT=$@ \
 	  $(call layout_script,flow/clocks.tcl,$(LOGS)/clocks_$*.log)
 
-# the typical report on a copy with one macro clock unconnected, which it must reject
+# The typical report on a copy with one macro clock unconnected, and the slow
+# report on a copy with one axi_clk port register clocked between 30 ps and
+# sign-off's share of the period from the mean, each of which it must reject:
+# the second report must name that register alone, at the offset that the copy
+# was built for, inside the share.
 clocks-bad: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef
 	@mkdir -p $(LOGS) $(BUILD)/bad
+	rm -f $(BUILD)/bad/clocks_typical.rpt $(BUILD)/bad/clocks_slow.rpt $(BUILD)/bad/port_clock.txt
 	BREAK_INPUT=$< BREAK_OUTPUT=$(BUILD)/bad/macro_clock.odb \
 	  $(call layout_script,tests/cases/break_macro_clock.tcl,$(LOGS)/break_macro_clock.log)
 	@if CLOCKS_DESIGN=$(BUILD)/bad/macro_clock.odb CLOCKS_SPEF=$(RESULTS_DIR)/8_final.spef CLOCKS_CORNER=typical \
 	    CLOCKS_REPORT=$(BUILD)/bad/clocks_typical.rpt $(call layout_script,flow/clocks.tcl,$(LOGS)/clocks_bad.log); then \
 	  echo "clocks-bad: the report passed a macro without a clock"; exit 1; \
-	else grep -q "18 reported of 19 macros" $(BUILD)/bad/clocks_typical.rpt && echo "clocks-bad: rejected as expected"; fi
+	else grep -q "18 reported of 19 macros" $(BUILD)/bad/clocks_typical.rpt && echo "clocks-bad: macro clock rejected as expected"; fi
+	BREAK_INPUT=$< BREAK_SPEF=$(RESULTS_DIR)/8_final.spef BREAK_OUTPUT=$(BUILD)/bad/port_clock.odb \
+	  BREAK_NOTE=$(BUILD)/bad/port_clock.txt \
+	  $(call layout_script,tests/cases/break_port_clock.tcl,$(LOGS)/break_port_clock.log)
+	@if CLOCKS_DESIGN=$(BUILD)/bad/port_clock.odb CLOCKS_SPEF=$(RESULTS_DIR)/8_final.spef CLOCKS_CORNER=slow \
+	    CLOCKS_REPORT=$(BUILD)/bad/clocks_slow.rpt $(call layout_script,flow/clocks.tcl,$(LOGS)/clocks_bad_port.log); then \
+	  echo "clocks-bad: the report passed a port register late of the mean by more than 30 ps"; exit 1; fi
+	@read name built share < $(BUILD)/bad/port_clock.txt; \
+	awk -v name="$$name" -v built="$$built" -v share="$$share" ' \
+	  $$1 == "axi_clk" && $$2 == name && $$3 == "at" { seen++; offset = $$4 + 0 } \
+	  $$1 == "axi_clk" && $$2 == "port" && / 1 outside [+]-30[.]0 ps$$/ { summary++ } \
+	  $$3 == "at" && $$6 == "from" && $$8 == "mean" && $$2 != name { other++ } \
+	  END { \
+	    if (seen != 1 || summary != 1 || other) { print "clocks-bad: the slow report does not fail " name " alone"; exit 1 } \
+	    if (offset <= 30 || offset >= share || offset - built > 1 || built - offset > 1) { \
+	      printf "clocks-bad: %s at %+.1f ps, built for %+.1f ps, is not between 30 and %.1f ps\n", name, offset, built, share; exit 1 } \
+	    printf "clocks-bad: port register %s at %+.1f ps rejected as expected (inside the share of %.1f ps)\n", name, offset, share }' \
+	  $(BUILD)/bad/clocks_slow.rpt
 
 # floorplan and scan targets on the placed design
 check: $(RESULTS_DIR)/4_place.odb

@@ -51,12 +51,16 @@ if {$corner eq "typical"} {
 }
 
 # port registers against the mean arrival of their clock
-# An arrival is taken midway between its early and late derated values.
+# A port register fails more than 30 ps from its clock's mean arrival (block
+# specification, Port budgets), or more than sign-off's share of the period
+# where that is smaller. An arrival is taken midway between its early and late
+# derated values.
+set port_register_window 30
 if {$corner ne "typical"} {
   set registers [port_registers]
   foreach clock {core_clk axi_clk} {
     set mean [mean_clock_arrival $clock]
-    set window [expr {$port_skew_share * [get_property [get_clocks $clock] period]}]
+    set window [expr {min($port_register_window, $port_skew_share * [get_property [get_clocks $clock] period])}]
     set early 1e30
     set late -1e30
     set count 0
