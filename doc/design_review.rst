@@ -629,8 +629,12 @@ of these runs are recorded with the runs, not here.
        grade is at 27.1 ps and the tree change retaps gates beside the fill
        port registers.
      - low
-     - Port registers are read against the specification's 30 ps at every
-       step, beside sign-off's 5%. The plan hangs the macro gates on feed
-       buffers higher in the tree, away from the fill port registers' leaves.
+     - The flow clock report fails a port register of either clock that
+       lies more than 30 ps from its clock's mean arrival at SS or FF;
+       sign-off's own bar is 5% of the period. The plan hangs the macro
+       gates on feed buffers higher in the tree, away from the fill port
+       registers' leaves.
      - Flow clock report (``make clocks``) of both layouts at SS and FF in
-       runs 029, 030 and 031.
+       runs 029 to 031, against 5% of the period, and in run 035 against
+       30 ps; ``make clocks-bad`` rejects an AXI4-Lite port register at
+       +53 ps in both grades (run 035).
