@@ -17,7 +17,9 @@ GRADE=anvil_rae_1600``, eight threads each). The final DEFs equal release
 1.3's byte for byte (sha256 f24881a6... and cb82371f...). The three changed
 files of b3ba7b7 (``flow/clocks.tcl``, ``Makefile``,
 ``tests/cases/break_port_clock.tcl``) were then copied into the clone; none
-is an input of a layout stage.
+is an input of a layout stage. The figures below were read so, and again,
+equal, after the clone was moved to commit e419bf6 (``make clocks
+clocks-bad`` for each grade).
 
 Clock report
 ------------
