@@ -68,9 +68,18 @@ input fails on the new bar and would have passed before. The report check of
 old window, within 1 ps of the built one) was run by hand on the old
 script's report of the 1,422 MHz copy and failed there, as it should.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of 8ffa551 with an empty ``HOME`` and an empty
+build folder passed all 32 steps in 856 s (14.3 min wall). Its layouts, on
+six threads, have the release DEFs (f24881a6... and cb82371f...), and
+``make hold-count`` gives 2,455 of 90,177 and 3,118 of 94,598 placed cells,
+as in run 031.
+
 Not run
 -------
 
-No layout stage, sign-off run or CI run was made for this change; the
-layouts and ``flow/settings.tcl`` are unchanged. ``make clocks`` and
-``make clocks-bad`` are not CI steps.
+No sign-off run was made for this change; the layouts and
+``flow/settings.tcl`` are unchanged. ``make clocks`` and ``make
+clocks-bad`` are not CI steps and were run as above.
