@@ -32,10 +32,7 @@ set mean [mean_clock_arrival $clock]
 set chosen ""
 foreach pin [port_registers] {
   if {[get_full_name [lindex [get_property $pin clocks] 0]] ne $clock} continue
-  if {![[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock] &&
-      ($chosen eq "" || abs([arrival $pin] - $mean) < abs([arrival $chosen] - $mean))} {
-    set chosen $pin
-  }
+  if {$chosen eq "" || abs([arrival $pin] - $mean) < abs([arrival $chosen] - $mean)} { set chosen $pin }
 }
 if {$chosen eq ""} { error "break_port_clock: no $clock port register" }
 set name [get_full_name $chosen]
