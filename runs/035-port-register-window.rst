@@ -75,7 +75,10 @@ CI
 build folder passed all 32 steps in 856 s (14.3 min wall). Its layouts, on
 six threads, have the release DEFs (f24881a6... and cb82371f...), and
 ``make hold-count`` gives 2,455 of 90,177 and 3,118 of 94,598 placed cells,
-as in run 031.
+as in run 031. A first start in the same clone, under ``env -i`` with only
+``PATH`` kept, failed every layout step within seconds for want of the
+machine's tool settings; it was stopped, its build folder emptied and CI
+started again with only ``HOME`` emptied. That start tested nothing.
 
 Not run
 -------

@@ -42,6 +42,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,clock_slew_tt_ps,po
 034-release-1-3-1-1600,1e32f6b,signoff,9.9,0.0,7.0,0,0,,29.4,16.1,8.1
 034-release-1-3-1-ci,6ece3b5,ci,,,,,,,,,
 035-port-register-window,b3ba7b7,clocks,,,,,,,,,
+035-port-register-window-ci-aborted,8ffa551,ci,,,,,,,,,
 035-port-register-window-ci,8ffa551,ci,,,,,,,,,
 036-signoff-1-3-check,ba7c9df,signoff,16.6,0.0,5.5,0,0,,29.0,6.1,4.5
 036-signoff-1-3-check-1600,ba7c9df,signoff,9.9,0.0,7.0,0,0,,29.4,16.1,8.1
